@@ -1,0 +1,25 @@
+// Reset synchronizer: asserts at once, releases two clock edges later
+module reset_sync (
+    input  wire clk,
+    input  wire rst_in_n,
+    input  wire scan_mode,
+    output wire rst_out_n
+);
+
+    reg stage1;
+    reg stage2;
+
+    always @(posedge clk or negedge rst_in_n) begin
+        if (!rst_in_n) begin
+            stage1 <= 1'b0;
+            stage2 <= 1'b0;
+        end else begin
+            stage1 <= 1'b1;
+            stage2 <= stage1;
+        end
+    end
+
+    // In scan mode the port drives reset directly, so ATPG controls it.
+    assign rst_out_n = scan_mode ? rst_in_n : stage2;
+
+endmodule
