@@ -204,7 +204,8 @@ Configuration packets
      - no effect; the status packet returns the flush timeout
 
 A configuration packet with another opcode, or whose ``tlast`` does not
-fall on its last beat, has no effect and is answered with an error status.
+fall on its last beat, is answered with an error status and changes no key
+slot or setting. Like every configuration packet, it closes the open sector.
 
 Sector settings
 ~~~~~~~~~~~~~~~
@@ -267,7 +268,7 @@ granules left. The open sector closes:
 
 1. when a data block for another slot is accepted, or an incompressible
    block for any slot;
-2. when a configuration packet is accepted;
+2. when a configuration packet arrives, whether it takes effect or not;
 3. when fewer than two granules remain after a block;
 4. when the flush timeout expires.
 
