@@ -467,5 +467,6 @@ at least 8 cycles of its own clock.
      - cleared
      - cleared
 
-After ``fab_rst_n`` is released, the first egress packet starts within
-about 20 core cycles, once the FIFO handshake has passed both ways.
+After ``fab_rst_n`` is released, egress resumes once the FIFO handshake
+has passed both ways and the core side has dropped the granules still in
+its pipeline, about 40 core cycles after a reset of the minimum length.

@@ -1,0 +1,151 @@
+Design review of the sector packer
+==================================
+
+The plan of the block was reviewed before any design work by working
+concrete cases through it: area and pins against the floorplan, budgets
+across clocks and corners, resets, and the block's own ordering hazards.
+Findings R1 to R11 come from that review, and S1 to S4 from a second
+review of the plan together with *Interface of the sector packer*. Every
+fix below is in the design as described in *Specification of the sector
+packer* and the interface. No target was relaxed.
+
+The last column names the testbench run or flow step that covers the case.
+None of them has run yet, so every one is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - serious
+     - A key write to slot 9 waits behind the open sector's key fetch, so
+       a raw block for key 9 right after it still finds the slot invalid
+       and is rejected. An invalidation of slot 0 lets a later key-0 block
+       through, and the tweak unit can read a tweak key in the cycle the
+       new one lands, pairing an old tweak key with a new data key.
+     - Valid bits change when the configuration packet is accepted. The
+       keys wait in a staging register until every earlier sector has
+       fetched both keys, and no key read passes an unwritten
+       configuration entry.
+     - run keys (planned)
+   * - R2
+     - serious
+     - With the fabric stalled, nine one-beat status packets overflow an
+       eight-entry descriptor FIFO that the credit did not count, and the
+       descriptor payload crosses the clocks with no bound.
+     - No separate descriptor FIFO. Each packet is led by a descriptor
+       entry in the data FIFO, counted in the credit, so only the Gray
+       pointers, the handshake flags and the reset synchronizers cross.
+     - run stall, crossings check of sign-off (planned)
+   * - R3
+     - serious
+     - A core reset while beat 100 of a sector waits on a stalled fabric
+       drops ``m_axis_tvalid`` without a handshake and runs the next
+       packet into the cut one, giving a sector of 101 beats.
+     - Each reset clears only its own domain. After a core reset the fab
+       side completes the cut packet with aborted zero beats, and the
+       FIFO pointers restart together through a handshake.
+     - runs reset_core, reset_fab, reset_both, reset_sweep (planned)
+   * - R4
+     - serious
+     - The key SRAMs in the north 49 µm of the 65 x 135 µm engine column
+       leave 60 to 67% local density for the round units before repair
+       buffers, and their pins, on a vertical edge, cannot face the engine
+       below them.
+     - The key SRAMs sit above the east end of the bank with their pins
+       facing out, and the engine column holds no macro. The fallback for
+       a lower core was replaced by the fix of S4.
+     - trial floorplan with a density map, CI floorplan check (planned)
+   * - R5
+     - minor
+     - A granule issued 14 cycles after the previous one to the same
+       round unit meets a busy stage and waits, so it takes 34 cycles and
+       leaves no margin.
+     - Each unit gets granules 13 and 15 cycles apart in turn, which keeps
+       14/N on average and a latency of 33.
+     - latency assertion in every run (planned)
+   * - R6
+     - minor
+     - Block C with an early ``tlast`` inside the open sector of block A
+       sends its status before A's sector, against arrival order.
+     - The order rule states that an error status follows every sector
+       closed before the error and may precede the open sector.
+     - run errors (planned)
+   * - R7
+     - minor
+     - A rewound first block leaves an empty open sector, which later goes
+       out as an all-zero sector for its slot.
+     - A rewind that empties the open sector discards it.
+     - run errors (planned)
+   * - R8
+     - minor
+     - At the first edge of a reset the registered ``s_axis_tready`` is
+       still high and takes a beat, and a gated flop can miss its
+       synchronous reset.
+     - ``s_axis_tready`` is ANDed with the asynchronously asserted reset,
+       and every clock-gate enable is forced on in reset.
+     - runs reset_core and reset_both, four-state simulation after reset
+       (planned)
+   * - R9
+     - minor
+     - Choosing N by cell count alone can pick N = 1, which gives
+       80.5 Gb/s for eight blocks against the DPU's 160 Gb/s.
+     - N is the value from 1 to 3 whose placed-instance count lies nearest
+       50,000, and the README states the eight-block throughput.
+     - first trial placement (planned)
+   * - R10
+     - minor
+     - The timing plan assumed 80 ps of flop overhead and a 240 ps SRAM
+       read at SS, against about 110 ps for SDFHx1 and a read nearer
+       300 ps by the kit's own TT to SS slowdown.
+     - About 720 ps of logic per cycle and 300 ps for an SRAM read, the
+       latter marked as an estimate.
+     - placed timing at SS on the trial placement (planned)
+   * - R11
+     - minor
+     - Two FIFO register files side by side with halos need 22.7 µm of
+       the 20 µm egress strip, and one faces the other's back.
+     - They are stacked north and south, both with pins east.
+     - trial floorplan, CI floorplan check (planned)
+   * - S1
+     - serious
+     - A flush timeout, or a sector that closes with one granule left,
+       lets a later compressed block for the same slot open a second
+       sector for that slot. It overwrites the first in storage and no
+       error is raised.
+     - The current-slot rule rejects such a block with error 0x04.
+     - run errors (planned)
+   * - S2
+     - serious
+     - A fabric reset loses packets that the egress writer had finished
+       but that had not left the port, status packets of configuration
+       included.
+     - The egress packet table keeps every packet until its last beat has
+       left. After a fabric reset the status packets are sent again with
+       bit 10 set, and the unfinished sectors are reported with 0x07.
+     - run reset_fab (planned)
+   * - S3
+     - serious
+     - A core reset clears the Gray write pointer at once, so the fab side
+       can see unequal pointers before the handshake and send a stale FIFO
+       entry as good data.
+     - Neither Gray pointer is cleared by its own reset. Both clear only in
+       the both-down state of the handshake.
+     - runs reset_core and reset_sweep (planned)
+   * - S4
+     - serious
+     - The planned core of (9,300 + 6,000) / 0.56 µm² at 3:2 is about
+       135 µm tall, so the key SRAMs above the bank barely fit, and the
+       fallback with both side by side in the 65 µm engine column needs
+       about 70 µm and cannot fit.
+     - A second arrangement for a core of about 125 µm puts the key SRAMs
+       at the two ends of the engine column, the data key at the south
+       against the bank and the tweak key at the north against the egress
+       strip. The macro placement script picks the arrangement from the
+       frozen height.
+     - trial floorplan, CI floorplan check (planned)
