@@ -204,8 +204,9 @@ Configuration packets
      - no effect; the status packet returns the flush timeout
 
 A configuration packet with another opcode, or whose ``tlast`` does not
-fall on its last beat, is answered with an error status and changes no key
-slot or setting. Like every configuration packet, it closes the open sector.
+fall on its last beat, is answered with an error status and has no other
+effect: it changes no key slot or setting and leaves the open sector open.
+Its status can therefore leave before the open sector.
 
 Sector settings
 ~~~~~~~~~~~~~~~
@@ -268,7 +269,7 @@ granules left. The open sector closes:
 
 1. when a data block for another slot is accepted, or an incompressible
    block for any slot;
-2. when a configuration packet arrives, whether it takes effect or not;
+2. when a configuration packet takes effect;
 3. when fewer than two granules remain after a block;
 4. when the flush timeout expires.
 
@@ -417,8 +418,8 @@ Where requests meet
      - No key read passes an unwritten key write, so a sector never pairs
        an old tweak key with a new data key.
    * - two configuration packets back to back
-     - The second waits at ingress (``s_axis_tready`` low on its first
-       beat) until the first has been written.
+     - The second waits at ingress until the first has been written.
+       ``s_axis_tready`` can take up to three beats of it before falling.
    * - a block in error behind an open sector
      - The error status can leave before the open sector. A rewound only
        block discards its sector.

@@ -319,8 +319,7 @@ class Packer:
         value = command >> 32 & 0xFFFFFFFF
         tag = command >> 64
 
-        # Every configuration packet closes the open sector, in error or not.
-        self.close()
+        # A configuration packet in error changes nothing, not even the open sector.
         if opcode not in CONFIG_BEATS:
             self.status(UNKNOWN_OPCODE, FROM_CONFIG, key, 0, opcode, tag=tag)
             return
@@ -329,6 +328,7 @@ class Packer:
             self.status(LENGTH_MISMATCH, FROM_CONFIG, key, 0, opcode, reported, tag)
             return
 
+        self.close()
         if opcode == KEY_WRITE:
             keys = b"".join(beat.data.to_bytes(16, "little") for beat in beats[1:5])
             self.data_keys[key] = keys[:32]

@@ -286,12 +286,12 @@ def test_length_mismatch_of_configuration_packet(opcode, last_beat):
     packer = ready(3)
     packer.run([block(SLOT_A, 3, 100)])
     packer.run([Config(opcode, 3, tag=0xFEED, last_beat=last_beat)])
-    assert summary(packer.egress) == [("packed", SLOT_A), ("status", LENGTH_MISMATCH)]
-    status = packer.egress[1]
+    assert summary(packer.egress) == [("status", LENGTH_MISMATCH)]
+    status = packer.egress[0]
     assert (status.origin, status.detail, status.tag, status.slot) == (FROM_CONFIG, opcode, 0xFEED, 0)
 
-    # the open sector closes, and the key slot keeps its state
-    assert packer.open is None
+    # no effect: the sector stays open and the key slot keeps its state
+    assert packer.open.slot == SLOT_A
     assert packer.valid[3]
 
 
@@ -334,11 +334,11 @@ def test_unknown_opcode():
     packer = ready(3)
     packer.run([block(SLOT_A, 3, 100)])
     packer.run([Config(0x09, 7, value=5, tag=0x1234_5678_9ABC_DEF0)])
-    assert summary(packer.egress) == [("packed", SLOT_A), ("status", UNKNOWN_OPCODE)]
-    status = packer.egress[1]
+    assert summary(packer.egress) == [("status", UNKNOWN_OPCODE)]
+    status = packer.egress[0]
     assert status.user == STATUS | 7 << 2
     assert (status.origin, status.detail, status.value, status.tag) == (FROM_CONFIG, 0x09, 0, 0x1234_5678_9ABC_DEF0)
-    assert packer.open is None
+    assert packer.open.slot == SLOT_A
 
 
 def test_check_order():
@@ -466,8 +466,8 @@ def test_status_order_of_a_mixed_stream():
         ("status", NO_FIT),
         ("packed", SLOT_A),
         ("raw", SLOT_B),
-        ("packed", SLOT_C),
         ("status", UNKNOWN_OPCODE),
+        ("packed", SLOT_C),
         ("packed", SLOT_A),
         ("status", LENGTH_MISMATCH),
         ("status", OK),
