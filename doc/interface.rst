@@ -284,6 +284,9 @@ sector has its key index and room for it. Otherwise it is rejected with
 error 0x04 (does not fit), because a second packed sector for one slot
 would overwrite the first in storage. An incompressible block for the
 current slot is accepted and sent as a raw sector after the packed one.
+A block counts as accepted once it passes the checks on its first beat,
+even if its length turns out wrong at the end. When a rewind discards a
+sector, there is no current slot until the next block is accepted.
 
 
 Errors
@@ -376,13 +379,15 @@ beat with ``tlast``.
      - see the table of errors
    * - [9:8]
      - origin
-     - 0 data block, 1 configuration packet, 2 egress
+     - 0 data block (also a packet of unknown type), 1 configuration
+       packet, 2 egress
    * - [10]
      - resent
      - this status packet was sent again after a fabric reset
    * - [31:16]
      - detail
-     - block length for a data block, opcode for a configuration packet
+     - the length field of ``s_axis_tuser`` for a data block (also for
+       code 0x05), the opcode for a configuration packet, 0 for code 0x07
    * - [63:32]
      - value
      - for a status request the flush timeout, else 0
@@ -425,7 +430,9 @@ Where requests meet
        block discards its sector.
    * - flush timeout against the next block for the same slot
      - If the block arrives first, it joins the sector. If the timer
-       expires first, the block is rejected with 0x04.
+       expires first, the block is rejected with 0x04. When the block's
+       first beat moves within three cycles of the expiry, either outcome
+       can happen.
    * - order of equal events in one cycle
      - none can meet: one ingress beat is taken per cycle, and a sector
        closes before the block that closed it opens the next one.
