@@ -211,14 +211,21 @@ module egress_writer #(
         end else begin
             reserve_ptr <= reserve_next;
 
+            // Table writes name each entry by a constant index. A variable
+            // part-select write, once Yosys has written it back as Verilog,
+            // simulates wrongly in Verilator, which the sign-off mutants use.
             if (desc_push) begin
-                entry_kind[2 * tail[1:0] +: 2] <= desc_kind;
-                entry_key[6 * tail[1:0] +: 6] <= desc_key;
-                entry_slot[48 * tail[1:0] +: 48] <= desc_slot;
-                entry_status[128 * tail[1:0] +: 128] <= desc_status;
-                entry_started[tail[1:0]] <= 1'b0;
-                entry_written[tail[1:0]] <= 1'b0;
-                entry_complete[tail[1:0]] <= 1'b0;
+                for (i = 0; i < 4; i = i + 1) begin
+                    if (tail[1:0] == i) begin
+                        entry_kind[2 * i +: 2] <= desc_kind;
+                        entry_key[6 * i +: 6] <= desc_key;
+                        entry_slot[48 * i +: 48] <= desc_slot;
+                        entry_status[128 * i +: 128] <= desc_status;
+                        entry_started[i] <= 1'b0;
+                        entry_written[i] <= 1'b0;
+                        entry_complete[i] <= 1'b0;
+                    end
+                end
                 tail <= tail + 3'd1;
             end
 
@@ -237,8 +244,12 @@ module egress_writer #(
                 load_ptr <= load_ptr + 8'd1;
                 granule_count <= granule_count + 8'd1;
                 if (granule_count == 8'd255) begin
-                    entry_complete[write_slot] <= 1'b1;
-                    entry_end[8 * write_slot +: 8] <= load_ptr + 8'd1;
+                    for (i = 0; i < 4; i = i + 1) begin
+                        if (write_slot == i) begin
+                            entry_complete[i] <= 1'b1;
+                            entry_end[8 * i +: 8] <= load_ptr + 8'd1;
+                        end
+                    end
                     write_entry <= write_entry + 3'd1;
                     write_body <= 1'b0;
                 end
@@ -248,8 +259,12 @@ module egress_writer #(
                 write_body <= 1'b1;
             end else if (write_status) begin
                 load_ptr <= load_ptr + 8'd1;
-                entry_complete[write_slot] <= 1'b1;
-                entry_end[8 * write_slot +: 8] <= load_ptr + 8'd1;
+                for (i = 0; i < 4; i = i + 1) begin
+                    if (write_slot == i) begin
+                        entry_complete[i] <= 1'b1;
+                        entry_end[8 * i +: 8] <= load_ptr + 8'd1;
+                    end
+                end
                 write_entry <= write_entry + 3'd1;
                 write_body <= 1'b0;
             end

@@ -18,3 +18,9 @@ model = ["tb/macros/fakeram7_64x256.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
+
+# The project's own four-state check, seen to fail on a register without reset
+[[fault]]
+patch = "tests/faults/fourstate_tvalid_no_reset.patch"
+command = "make fourstate"
+says = "unknown control output"
