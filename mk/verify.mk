@@ -8,7 +8,7 @@ CELL_MODELS := tb/cells/ICGx1_ASAP7_75t_L.v
 MACRO_MODELS := $(wildcard tb/macros/*.v)
 PYTEST := PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider
 
-.PHONY: model vectors unit fourstate bench mutants coverage early signoff-early signoff
+.PHONY: ci model vectors unit fourstate bench mutants coverage early signoff-early signoff
 
 # Reference model against the published vectors, and the bench's vector files
 model:
@@ -49,3 +49,7 @@ coverage:
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
+
+# Landing checks, as .ci/run calls them
+ci:
+	scripts/ci.sh

@@ -900,6 +900,16 @@ module auriga_cep_tb;
             $display("INFO %s: %0d", what, seen);
     endfunction
 
+    // Waits for ingress to open after a reset, and ends the run if it never does
+    task automatic wait_ingress_open();
+        for (int wait_cycles = 0; wait_cycles < 100 && !s_axis_tready; wait_cycles++)
+            @(posedge core_clk);
+        if (!s_axis_tready) begin
+            report_error("s_axis_tready still low 100 cycles after the reset");
+            finish_bench();
+        end
+    endtask
+
     // Runs
 
     task automatic run_workload();
@@ -1295,6 +1305,26 @@ module auriga_cep_tb;
         start_up();
         restore_keys();
 
+        // Statuses held past FIFO entry 128
+        // Four key writes and 88 status requests put 184 entries through the
+        // FIFO since the link came up, so the three held statuses end past
+        // entry 128. The fab reset restarts the fab side's pointers from zero
+        // while the core side is still dropping, and none of the three may
+        // count as having left.
+        repeat (88)
+            send_config(8'h04, 6'(random_below(64)), random_word());
+        drain();
+        egress_mode = EGRESS_STALLED;
+        repeat (3)
+            send_config(8'h04, 6'(random_below(64)), random_word());
+        idle_core(300);
+        resent_before = resent_statuses;
+        fab_reset_pulse();
+        idle_core(200);
+        egress_mode = EGRESS_READY;
+        drain();
+        expect_at_least("statuses resent from past FIFO entry 128", resent_statuses - resent_before, 3);
+
         // Statuses in the FIFO ahead of a sector, fabric stalled
         egress_mode = EGRESS_STALLED;
         repeat (3)
@@ -1381,6 +1411,21 @@ module auriga_cep_tb;
             egress_mode = EGRESS_READY;
             drain();
         end
+
+        // Scan mode with scan_en low
+        // Both resets then come straight from the ports, and the block must
+        // come out of them and work as usual.
+        scan_mode = 1;
+        fork
+            core_reset_pulse();
+            fab_reset_pulse();
+        join
+        wait_ingress_open();
+        restore_keys();
+        send_sector(fresh_slot(), 2, 2, 0);
+        send_config(8'h04, 5);
+        drain();
+        scan_mode = 0;
     endtask
 
     // Resets in each cycle around a status crossing the clocks. Ingress keeps

@@ -1,0 +1,134 @@
+# auriga_cep build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+PROJECT_DIR := $(abspath .)
+BUILD_DIR := $(PROJECT_DIR)/build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+NUM_CORES ?= 8
+
+# Flow work area and generated technology set-up
+FLOW_WORK ?= $(BUILD_DIR)/flow
+PLATFORM_OUT := $(BUILD_DIR)/platform
+SETUP_MK := $(PLATFORM_OUT)/setup.mk
+RESULTS := $(FLOW_WORK)/results/asap7/auriga_cep/base
+REPORTS := $(FLOW_WORK)/reports/asap7/auriga_cep/base
+LOGS := $(FLOW_WORK)/logs/asap7/auriga_cep/base
+
+OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
+PYTHON_EXE ?= python3
+
+# ORFS runs from its own work area
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_WORK) \
+	PLATFORM_OUT=$(PLATFORM_OUT) NUM_CORES=$(NUM_CORES) \
+	$(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
+
+.PHONY: platform synth floorplan place cts route final image \
+	place-checks place-checks-bad check-floorplan check-floorplan-bad vt-share vt-share-bad clean-flow
+
+# Technology set-up
+platform: $(SETUP_MK)
+
+$(SETUP_MK): flow/scripts/platform_setup.tcl
+	mkdir -p $(PLATFORM_OUT)
+	PLATFORM_DIR=$(PLATFORM_DIR) PLATFORM_OUT=$(PLATFORM_OUT) \
+		$(OPENROAD) flow/scripts/platform_setup.tcl > $(PLATFORM_OUT)/setup.log 2>&1 \
+		|| { tail -20 $(PLATFORM_OUT)/setup.log; exit 1; }
+
+# Flow stages
+synth: $(SETUP_MK)
+	mkdir -p $(FLOW_WORK)
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) 3_3_place_gp
+	$(MAKE) --no-print-directory place-checks
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+# Checks after global placement, one session per mode
+PLACED_ODB := $(RESULTS)/3_3_place_gp.odb
+CHECK_MODES := flow func shift capture
+
+place-checks:
+	mkdir -p $(REPORTS)
+	for mode in $(CHECK_MODES); do \
+		ODB=$(PLACED_ODB) MODE=$$mode REPORT=$(REPORTS)/place_checks_$$mode.rpt \
+		PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(PROJECT_DIR) \
+		$(OPENROAD) flow/scripts/placement_checks.tcl > $(LOGS)/place_checks_$$mode.log 2>&1 \
+		|| { tail -30 $(LOGS)/place_checks_$$mode.log; exit 1; }; \
+		tail -n +1 $(REPORTS)/place_checks_$$mode.rpt; \
+	done
+
+# The placement checks must fail on an overlapped SRAM, a tap cell off VDD and
+# a constraint that names a missing port.
+place-checks-bad:
+	ODB=$(PLACED_ODB) BAD_ODB=$(BUILD_DIR)/place_checks_bad.odb \
+		$(OPENROAD) tests/cases/place_checks_bad.tcl
+	if ODB=$(BUILD_DIR)/place_checks_bad.odb MODE=func REPORT=$(BUILD_DIR)/place_checks_bad.rpt \
+		EXTRA_SDC=tests/cases/unmatched_port.sdc PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(PROJECT_DIR) \
+		$(OPENROAD) flow/scripts/placement_checks.tcl > $(BUILD_DIR)/place_checks_bad.log 2>&1; then \
+		echo "placement checks passed a bad placement"; exit 1; \
+	else \
+		grep FAIL $(BUILD_DIR)/place_checks_bad.rpt; \
+		echo "placement checks failed the bad placement, as they must"; \
+	fi
+
+check-floorplan:
+	ODB=$(PLACED_ODB) SETUP_MK=$(SETUP_MK) CONFIG_MK=$(PROJECT_DIR)/flow/config.mk \
+		$(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a placed database with a mirrored SRAM, an ingress
+# pin on the east edge and a broken scan chain.
+check-floorplan-bad:
+	ODB=$(PLACED_ODB) BAD_ODB=$(BUILD_DIR)/check_floorplan_bad.odb \
+		$(OPENROAD) tests/cases/check_floorplan_bad.tcl
+	if ODB=$(BUILD_DIR)/check_floorplan_bad.odb SETUP_MK=$(SETUP_MK) \
+		CONFIG_MK=$(PROJECT_DIR)/flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl; then \
+		echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else \
+		echo "check_floorplan failed the bad floorplan, as it must"; \
+	fi
+
+# Layout picture of the placed design
+PLACED_DEF := $(RESULTS)/3_3_place_gp.def
+PLACED_IMAGE := $(REPORTS)/placed.png
+IMAGE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(foreach name,fakeram_256x128 fakeram7_64x256 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(name).lef)
+image:
+	ODB=$(PLACED_ODB) DEF=$(PLACED_DEF) $(OPENROAD) flow/scripts/write_def.tcl > /dev/null
+	$(PYTHON_EXE) flow/scripts/layout_image.py $(PLACED_DEF) $(PLACED_IMAGE) $(IMAGE_LEFS)
+
+# SLVT share of the cells (ODB or Verilog netlist)
+VT_INPUT ?= $(PLACED_ODB)
+vt-share:
+	VT_INPUT=$(VT_INPUT) $(OPENROAD) flow/scripts/vt_share.tcl
+
+vt-share-bad:
+	if VT_INPUT=tests/cases/vt_share_over_cap.v $(OPENROAD) flow/scripts/vt_share.tcl; then \
+		echo "vt_share passed a netlist over the cap"; exit 1; \
+	else \
+		echo "vt_share failed the netlist over the cap, as it must"; \
+	fi
+
+clean-flow:
+	rm -rf $(FLOW_WORK) $(PLATFORM_OUT)
+
+# Verification and landing checks
+include mk/verify.mk
