@@ -1,0 +1,90 @@
+# ORFS design configuration of auriga_cep
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR := $(PROJECT_DIR)/flow
+export PLATFORM_OUT ?= $(PROJECT_DIR)/build/platform
+
+export DESIGN_NAME = auriga_cep
+export DESIGN_NICKNAME = auriga_cep
+export PLATFORM = asap7
+
+# Generated technology set-up: layers, Vt flavours, cell lists
+include $(PLATFORM_OUT)/setup.mk
+
+# Don't-use list by stage
+# The platform's config.mk assigns DONT_USE_CELLS after this file, so the list
+# is forced with override. Synthesis gets its own list (no scan flops, first
+# Vt flavour only) in whichever stage make reruns it.
+ifneq ($(filter do-yosys do-yosys-canonicalize,$(MAKECMDGOALS)),)
+override DONT_USE_CELLS := $(SYNTH_DONT_USE_CELLS)
+else
+override DONT_USE_CELLS := $(PNR_DONT_USE_CELLS)
+endif
+export DONT_USE_CELLS
+
+# Design
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(FLOW_DIR)/sdc/flow.sdc
+export FLOW_SDC = $(FLOW_DIR)/sdc/flow.sdc
+
+# Macros, typical views only
+MACRO_NAMES = fakeram_256x128 fakeram7_64x256 fakeregfile_128x64
+MACRO_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+MACRO_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Synthesis
+# The stock adder map (FAx1, HAxp5) and the yosys-internal ABC pass left long
+# carry chains at this clock, so both are off and ABC maps for delay once.
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export SYNTH_HIERARCHICAL = 0
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_placement.tcl
+export CORE_UTILIZATION_TARGET = 0.56
+export CORE_ASPECT_WIDTH_TO_HEIGHT = 1.5
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACE_HALO = 1.08 1.08
+export PDN_TCL = $(FLOW_DIR)/scripts/power_grid.tcl
+
+# Repair at the floorplan sees the reset and scan-enable nets unbuffered, with
+# thousands of loads each, and spent six minutes on them for nothing. The
+# synthesis buffers are removed instead, and repair starts after placement.
+export REMOVE_ABC_BUFFERS = 1
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pin_placement.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
+export SCAN_CHAINS_CORE = 7
+export SCAN_CHAINS_FAB = 1
+# The round loop closes in the engine column, which is planned at about 55%
+# local density, so no region is packed tighter than that.
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+
+# Clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Reports
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/power_layer_rc.tcl
