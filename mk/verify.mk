@@ -8,7 +8,7 @@ CELL_MODELS := tb/cells/ICGx1_ASAP7_75t_L.v
 MACRO_MODELS := $(wildcard tb/macros/*.v)
 PYTEST := PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider
 
-.PHONY: ci model vectors unit fourstate bench mutants coverage early signoff-early signoff
+.PHONY: density-map ci model vectors unit fourstate bench mutants coverage early signoff-early signoff
 
 # Reference model against the published vectors, and the bench's vector files
 model:
@@ -53,3 +53,8 @@ signoff-early: place
 # Landing checks, as .ci/run calls them
 ci:
 	scripts/ci.sh
+
+# Local density of the placed core, with the engine column summarized
+DENSITY_MAP := $(REPORTS)/density.png
+density-map:
+	openroad -python -exit flow/scripts/density_map.py $(PLACED_ODB) $(DENSITY_MAP) | tee $(REPORTS)/density.txt

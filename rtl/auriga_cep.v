@@ -1,6 +1,6 @@
 // Sector packer: compress-then-encrypt, core_clk ingress to fab_clk egress
 module auriga_cep #(
-    parameter ROUND_UNITS = 2
+    parameter ROUND_UNITS = 1
 ) (
     input  wire         core_clk,
     input  wire         core_rst_n,

@@ -4,7 +4,7 @@ module auriga_cep_tb;
     import auriga_cep_tb_pkg::*;
 
     // Must match the design's ROUND_UNITS, which the bench may not override
-    localparam int ROUND_UNITS = 2;
+    localparam int ROUND_UNITS = 1;
 
     localparam int RESET_CYCLES = 8;
 
