@@ -9,8 +9,9 @@ review of the plan together with *Interface of the sector packer*. Every
 fix below is in the design as described in *Specification of the sector
 packer* and the interface. No target was relaxed.
 
-The last column names the testbench run or flow step that covers the case.
-None of them has run yet, so every one is marked planned.
+The last column names the testbench run or flow step that covers the case,
+and the recorded run in which it passed (see the run table in ``runs/``).
+A check that has not run yet is marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +33,7 @@ None of them has run yet, so every one is marked planned.
        keys wait in a staging register until every earlier sector has
        fetched both keys, and no key read passes an unwritten
        configuration entry.
-     - run keys (planned)
+     - run keys, passed in bench-n1
    * - R2
      - serious
      - With the fabric stalled, nine one-beat status packets overflow an
@@ -41,7 +42,8 @@ None of them has run yet, so every one is marked planned.
      - No separate descriptor FIFO. Each packet is led by a descriptor
        entry in the data FIFO, counted in the credit, so only the Gray
        pointers, the handshake flags and the reset synchronizers cross.
-     - run stall, crossings check of sign-off (planned)
+     - run stall, passed in bench-n1; crossings check of sign-off
+       (planned)
    * - R3
      - serious
      - A core reset while beat 100 of a sector waits on a stalled fabric
@@ -50,7 +52,8 @@ None of them has run yet, so every one is marked planned.
      - Each reset clears only its own domain. After a core reset the fab
        side completes the cut packet with aborted zero beats, and the
        FIFO pointers restart together through a handshake.
-     - runs reset_core, reset_fab, reset_both, reset_sweep (planned)
+     - runs reset_core, reset_fab, reset_both and reset_sweep, passed in
+       bench-n1
    * - R4
      - serious
      - The key SRAMs in the north 49 µm of the 65 x 135 µm engine column
@@ -60,7 +63,8 @@ None of them has run yet, so every one is marked planned.
      - The key SRAMs sit above the east end of the bank with their pins
        facing out, and the engine column holds no macro. The fallback for
        a lower core was replaced by the fix of S4.
-     - trial floorplan with a density map, CI floorplan check (planned)
+     - density map of the engine column and the floorplan check in
+       place-n1
    * - R5
      - minor
      - A granule issued 14 cycles after the previous one to the same
@@ -68,20 +72,20 @@ None of them has run yet, so every one is marked planned.
        leaves no margin.
      - Each unit gets granules 13 and 15 cycles apart in turn, which keeps
        14/N on average and a latency of 33.
-     - latency assertion in every run (planned)
+     - latency assertion (exactly 33 cycles) in every run of bench-n1
    * - R6
      - minor
      - Block C with an early ``tlast`` inside the open sector of block A
        sends its status before A's sector, against arrival order.
      - The order rule states that an error status follows every sector
        closed before the error and may precede the open sector.
-     - run errors (planned)
+     - run errors, passed in bench-n1
    * - R7
      - minor
      - A rewound first block leaves an empty open sector, which later goes
        out as an all-zero sector for its slot.
      - A rewind that empties the open sector discards it.
-     - run errors (planned)
+     - run errors, passed in bench-n1
    * - R8
      - minor
      - At the first edge of a reset the registered ``s_axis_tready`` is
@@ -89,15 +93,15 @@ None of them has run yet, so every one is marked planned.
        synchronous reset.
      - ``s_axis_tready`` is ANDed with the asynchronously asserted reset,
        and every clock-gate enable is forced on in reset.
-     - runs reset_core and reset_both, four-state simulation after reset
-       (planned)
+     - runs reset_core and reset_both in bench-n1, four-state
+       simulation (make fourstate)
    * - R9
      - minor
      - Choosing N by cell count alone can pick N = 1, which gives
        80.5 Gb/s for eight blocks against the DPU's 160 Gb/s.
      - N is the value from 1 to 3 whose placed-instance count lies nearest
        50,000, and the README states the eight-block throughput.
-     - first trial placement (planned)
+     - trial placements place-n2 and place-n1
    * - R10
      - minor
      - The timing plan assumed 80 ps of flop overhead and a 240 ps SRAM
@@ -105,13 +109,13 @@ None of them has run yet, so every one is marked planned.
        300 ps by the kit's own TT to SS slowdown.
      - About 720 ps of logic per cycle and 300 ps for an SRAM read, the
        latter marked as an estimate.
-     - placed timing at SS on the trial placement (planned)
+     - placed timing at SS in place-n1
    * - R11
      - minor
      - Two FIFO register files side by side with halos need 22.7 µm of
        the 20 µm egress strip, and one faces the other's back.
      - They are stacked north and south, both with pins east.
-     - trial floorplan, CI floorplan check (planned)
+     - floorplan check in place-n1
    * - S1
      - serious
      - A flush timeout, or a sector that closes with one granule left,
@@ -119,7 +123,7 @@ None of them has run yet, so every one is marked planned.
        sector for that slot. It overwrites the first in storage and no
        error is raised.
      - The current-slot rule rejects such a block with error 0x04.
-     - run errors (planned)
+     - run errors, passed in bench-n1
    * - S2
      - serious
      - A fabric reset loses packets that the egress writer had finished
@@ -128,7 +132,7 @@ None of them has run yet, so every one is marked planned.
      - The egress packet table keeps every packet until its last beat has
        left. After a fabric reset the status packets are sent again with
        bit 10 set, and the unfinished sectors are reported with 0x07.
-     - run reset_fab (planned)
+     - run reset_fab, passed in bench-n1
    * - S3
      - serious
      - A core reset clears the Gray write pointer at once, so the fab side
@@ -136,7 +140,7 @@ None of them has run yet, so every one is marked planned.
        entry as good data.
      - Neither Gray pointer is cleared by its own reset. Both clear only in
        the both-down state of the handshake.
-     - runs reset_core and reset_sweep (planned)
+     - runs reset_core and reset_sweep, passed in bench-n1
    * - S4
      - serious
      - The planned core of (9,300 + 6,000) / 0.56 µm² at 3:2 is about
@@ -148,4 +152,6 @@ None of them has run yet, so every one is marked planned.
        against the bank and the tweak key at the north against the egress
        strip. The macro placement script picks the arrangement from the
        frozen height.
-     - trial floorplan, CI floorplan check (planned)
+     - floorplan check in place-n1, whose core is tall enough for the main
+       arrangement; the short-core arrangement has not been placed at full
+       size (planned, at the frozen outline)

@@ -47,7 +47,7 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
 
-signoff-early: place
+signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
 
 # Landing checks, as .ci/run calls them

@@ -1,13 +1,19 @@
 """Picture of a placed or routed DEF, drawn with the LEF views of the cells.
 
-Usage: python3 layout_image.py DEF PNG LEF...
+Usage: python3 layout_image.py DEF PNG LEF... [--size WIDTHxHEIGHT]
 """
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
-def_path, png_path, *lef_paths = sys.argv[1:]
+arguments = sys.argv[1:]
+width, height = 1400, 1000
+if "--size" in arguments:
+    where = arguments.index("--size")
+    width, height = (int(value) for value in arguments[where + 1].split("x"))
+    del arguments[where:where + 2]
+def_path, png_path, *lef_paths = arguments
 
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lef_paths
@@ -32,5 +38,5 @@ while not layers.at_end():
         view.set_layer_properties(layers, node)
     layers.next()
 view.zoom_fit()
-view.save_image(png_path, 1400, 1000)
+view.save_image(png_path, width, height)
 print(f"layout picture: {png_path}")

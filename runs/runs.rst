@@ -1,0 +1,83 @@
+Runs
+====
+
+One row for each run of the flow or of sign-off that decided something.
+Setup figures are func mode at the slow corner; "n/r" means the stage that
+gives the figure was not reached. Area is the design area that OpenROAD
+reports after the stage less the 9,292 µm² of the eight macros, so it
+includes taps and tie cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 9 16 9 9 7 9 7 12 10
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (µm²)
+     - record
+   * - place-n2
+     - f082832
+     - global placement, N = 2
+     - +28.9
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - 8,629
+     - place-n2.rst
+   * - place-n1
+     - f5327c2
+     - global placement, N = 1
+     - +23.6
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - 7,009
+     - place-n1.rst
+   * - mutants-1
+     - 059b4de
+     - mutant check, failed before drawing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants-yosys-partselect.rst
+   * - mutants-2
+     - f082832
+     - mutant check, N = 2: 26/30 and 16/20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants-yosys-partselect.rst
+   * - bench-n1
+     - f5327c2
+     - bench, all 11 runs pass; 14.000 cycles per granule
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - mutants-3
+     - f5327c2
+     - mutant check, N = 1: 27/30 and 18/20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
