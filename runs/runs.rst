@@ -81,3 +81,13 @@ includes taps and tie cells.
      - 
      - 
      - 
+   * - coverage-1
+     - 9fc703e
+     - coverage, N = 1: 100% of lines, 99.6% of branches
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -2,7 +2,7 @@
 # Landing checks, in order; each step is one make target
 set -u
 
-steps=(model unit fourstate bench mutants place vt-share check-floorplan signoff-early check-floorplan-bad place-checks-bad vt-share-bad)
+steps=(model unit fourstate bench mutants coverage place vt-share check-floorplan signoff-early check-floorplan-bad place-checks-bad vt-share-bad)
 if [ $# -gt 0 ]; then
     steps=("$@")
 fi

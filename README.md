@@ -32,6 +32,7 @@ freeze has not been declared.
 | hold at FF, 8 ps | not measured (no clock tree yet) | | |
 | one granule every 14/N core cycles | 14.000 cycles with N = 1 (`FIGURE granule_cycles` of the workload run) | `bench-n1` | f5327c2 |
 | latency at most 34 cycles, staging read to FIFO write | 33 cycles, asserted for every granule in every bench run | `bench-n1` | f5327c2 |
+| coverage: 90% of lines and branches | 100% of lines, 99.6% of branches | `coverage-1` | 9fc703e |
 | about 50,000 placed instances | 47,962 instances, fill and taps aside, before repair and the clock tree | `place-n1` | PENDING_COMMIT |
 | outline 3:2 at 56% utilization | core 208.60 x 139.05 µm (1.50:1), die 217.24 x 147.69 µm, 55.9% at the floorplan, 56% after global placement | `place-n1` | PENDING_COMMIT |
 | SLVT at most 25% of cells | 0.0% (repair, where SLVT enters, runs after global placement) | `place-n1` | PENDING_COMMIT |
@@ -75,15 +76,16 @@ The test command, which CI runs:
 
     make ci
 
-It runs, in order: the model tests (`make model`), the AES unit benches
-(`make unit`), the four-state simulation (`make fourstate`), the bench through
-sign-off (`make bench`: `signoff run --only lock,design,bench`), the mutants
-(`make mutants`), synthesis to global placement with the placement checks in
-every mode (`make place`), the SLVT share (`make vt-share`), the floorplan and
-scan check (`make check-floorplan`), the early sign-off on the placed database
-(`make signoff-early`), and the three `*-bad` targets, which show the
-project's placement, floorplan and SLVT checks failing on a bad input. It ends
-with a line `ci: N passed, N failed`.
+It runs, in order: the model tests (`make model`), the AES unit benches (`make
+unit`), the four-state simulation (`make fourstate`), the bench through sign-
+off (`make bench`: `signoff run --only lock,design,bench`), the mutants (`make
+mutants`), line and branch coverage (`make coverage`), synthesis to global
+placement with the placement checks in every mode (`make place`), the SLVT
+share (`make vt-share`), the floorplan and scan check (`make check-
+floorplan`), the early sign-off on the placed database (`make signoff-early`),
+and the three `*-bad` targets, which show the project's placement, floorplan
+and SLVT checks failing on a bad input. It ends with a line `ci: N passed, N
+failed`.
 
 Other targets: `make synth`, `make floorplan`, `make cts`, `make route`,
 `make final` for the later flow stages, `make image` and `make density-map`
