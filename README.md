@@ -76,16 +76,16 @@ The test command, which CI runs:
 
     make ci
 
-It runs, in order: the model tests (`make model`), the AES unit benches (`make
-unit`), the four-state simulation (`make fourstate`), the bench through sign-
-off (`make bench`: `signoff run --only lock,design,bench`), the mutants (`make
-mutants`), line and branch coverage (`make coverage`), synthesis to global
-placement with the placement checks in every mode (`make place`), the SLVT
-share (`make vt-share`), the floorplan and scan check (`make check-
-floorplan`), the early sign-off on the placed database (`make signoff-early`),
-and the three `*-bad` targets, which show the project's placement, floorplan
-and SLVT checks failing on a bad input. It ends with a line `ci: N passed, N
-failed`.
+It runs, in order: the model tests (`make model`), the AES unit benches
+(`make unit`), the four-state simulation (`make fourstate`), the bench through
+sign-off (`make bench`, which is `signoff run --only lock,design,bench`), the
+mutants (`make mutants`), line and branch coverage (`make coverage`),
+synthesis to global placement with the placement checks in every mode
+(`make place`), the SLVT share (`make vt-share`), the floorplan and scan
+check (`make check-floorplan`), the early sign-off on the placed database
+(`make signoff-early`), and the three `*-bad` targets, which show the
+project's placement, floorplan and SLVT checks failing on a bad input. It
+ends with a line `ci: N passed, N failed`.
 
 Other targets: `make synth`, `make floorplan`, `make cts`, `make route`,
 `make final` for the later flow stages, `make image` and `make density-map`
