@@ -2,10 +2,15 @@ include = "signoff/auriga_cep.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's work area and the stage judged; -D work=... -D stage=... picks another run
+[vars]
+work = "build/flow"
+stage = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/auriga_cep/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/auriga_cep/base/6_final.odb"
-gds = "build/flow/results/asap7/auriga_cep/base/6_final.gds"
+synth = "$work/results/asap7/auriga_cep/base/1_2_yosys.v"
+odb = "$work/results/asap7/auriga_cep/base/$stage.odb"
+gds = "$work/results/asap7/auriga_cep/base/6_final.gds"
 
 # Modes: each reads its case analysis ahead of the shared body
 [[mode]]
@@ -44,3 +49,26 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 patch = "tests/faults/fourstate_tvalid_no_reset.patch"
 command = "make fourstate"
 says = "unknown control output"
+
+# Clock-domain crossings: only the FIFO pointers, its handshake and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_efifo.write_gray*", "u_efifo.core_req"]
+reason = "Gray write pointer and the FIFO reset-handshake request, core_clk to fab_clk, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_efifo.retire_gray*", "u_efifo.fab_session"]
+reason = "Gray retire pointer and the FIFO reset-handshake acknowledge, fab_clk to core_clk, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and release through their own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["shift", "capture"]
+reason = "in the test modes scan_mode bypasses the reset synchronizers, so ATPG drives reset from the ports"
