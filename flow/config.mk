@@ -80,6 +80,10 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+# Repair can leave a buffer on top of a key SRAM, and the default window of
+# 27 um around it then holds no free site (place-n1), so the window is 80 by
+# 60 um, larger than the pair of key SRAMs.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {80 60}
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
