@@ -80,7 +80,7 @@ includes taps and tie cells.
      - 
      - 
      - 
-     - 
+     - mutants-n1.rst
    * - coverage-1
      - 9fc703e
      - coverage, N = 1: 100% of lines, 99.6% of branches
