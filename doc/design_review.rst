@@ -152,6 +152,6 @@ A check that has not run yet is marked planned.
        against the bank and the tweak key at the north against the egress
        strip. The macro placement script picks the arrangement from the
        frozen height.
-     - floorplan check in place-n1, whose core is tall enough for the main
-       arrangement; the short-core arrangement has not been placed at full
-       size (planned, at the frozen outline)
+     - floorplan check in place-n1 (main arrangement, 139 µm core) and
+       place-short (short-core arrangement at 125 µm, legal, func WNS
+       +18.5 ps, engine column at 47% local density)

@@ -84,6 +84,7 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 # 27 um around it then holds no free site (place-n1), so the window is 80 by
 # 60 um, larger than the pair of key SRAMs.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {80 60}
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/release_reserves.tcl
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1

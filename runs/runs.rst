@@ -91,3 +91,13 @@ includes taps and tie cells.
      - 
      - 
      - 
+   * - place-short
+     - f5327c2
+     - global placement, N = 1, core forced to 125 µm
+     - +18.5
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - 
+     - place-short.rst
