@@ -27,15 +27,15 @@ freeze has not been declared.
 
 | target (the specification's) | measured | run | commit |
 |---|---|---|---|
-| core_clk 909 ps at SS, 5% OCV, 25 ps setup uncertainty | func setup WNS +23.6 ps, TNS 0 after global placement (placement parasitics, ideal clocks, scan flops); capture +23.6 ps, shift +720.2 ps | `place-n1` | PENDING_COMMIT |
-| fab_clk 1.0 ns | included in the same figures | `place-n1` | PENDING_COMMIT |
+| core_clk 909 ps at SS, 5% OCV, 25 ps setup uncertainty | func setup WNS +23.6 ps, TNS 0 after global placement (placement parasitics, ideal clocks, scan flops); capture +23.6 ps (capture.sdc of 9fc703e), shift +720.2 ps | `place-n1` | f5327c2 |
+| fab_clk 1.0 ns | included in the same figures | `place-n1` | f5327c2 |
 | hold at FF, 8 ps | not measured (no clock tree yet) | | |
 | one granule every 14/N core cycles | 14.000 cycles with N = 1 (`FIGURE granule_cycles` of the workload run) | `bench-n1` | f5327c2 |
 | latency at most 34 cycles, staging read to FIFO write | 33 cycles, asserted for every granule in every bench run | `bench-n1` | f5327c2 |
 | coverage: 90% of lines and branches | 100% of lines, 99.6% of branches | `coverage-1` | 9fc703e |
-| about 50,000 placed instances | 47,962 instances, fill and taps aside, before repair and the clock tree | `place-n1` | PENDING_COMMIT |
-| outline 3:2 at 56% utilization | core 208.60 x 139.05 µm (1.50:1), die 217.24 x 147.69 µm, 55.9% at the floorplan, 56% after global placement | `place-n1` | PENDING_COMMIT |
-| SLVT at most 25% of cells | 0.0% (repair, where SLVT enters, runs after global placement) | `place-n1` | PENDING_COMMIT |
+| about 50,000 placed instances | 47,962 instances, fill and taps aside, before repair and the clock tree | `place-n1` | f5327c2 |
+| outline 3:2 at 56% utilization | core 208.60 x 139.05 µm (1.50:1), die 217.24 x 147.69 µm, 55.9% at the floorplan, 56% after global placement | `place-n1` | f5327c2 |
+| SLVT at most 25% of cells | 0.0% (repair, where SLVT enters, runs after global placement) | `place-n1` | f5327c2 |
 | static IR drop at most 3% per rail | not measured | | |
 | routed, extracted WNS within 20 ps of global route | not measured | | |
 | RC fit: 5% mean, 10% for 95% of 1,000 paths | not measured | | |
@@ -46,6 +46,10 @@ the value whose placed-instance count lies nearest 50,000. One round unit gave
 47,962 instances and two gave 60,969, so N = 1. Eight blocks at N = 1 carry
 8 x 128 bit x 1.1 GHz / 14 = 80.5 Gb/s, half of the DPU's 160 Gb/s. N = 2
 would give 160.9 Gb/s. N is the top-level parameter `ROUND_UNITS`.
+
+The key SRAMs sit above the buffer bank when the core is at least 135 µm
+tall, and at the two ends of the engine column otherwise; run `place-short`
+placed the second arrangement at a forced 125 µm core.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
