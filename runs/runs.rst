@@ -101,3 +101,13 @@ includes taps and tie cells.
      - n/r
      - 
      - place-short.rst
+   * - full-pass-1
+     - cb7c1ff
+     - global route, stopped by DPL-0036 in its legalization
+     - -265.4 (after tree)
+     - -5,548
+     - 8,881 hold buffers
+     - 0
+     - n/r
+     - 
+     - full-pass-1.rst
