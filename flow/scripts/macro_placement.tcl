@@ -61,6 +61,11 @@ set ingress_width 20.0
 set buffer_channel 14.0
 set fab_logic_width 10.8
 set fifo_gap 5.4
+# The two key SRAMs back to back made one obstruction 69 um wide, and a repair
+# buffer dropped near its middle lay beyond the legalizer's 27 um reach of any
+# free site (full-pass-1). A channel of rows between them keeps every point of
+# either SRAM within 17 um of a row.
+set key_channel 10.8
 set bank_height [macro_height [dict get $macros stage0]]
 set buffer_width [macro_width [dict get $macros stage0]]
 set key_width [macro_width [dict get $macros key_data]]
@@ -101,7 +106,7 @@ if { $core_height >= $key_form_height } {
   set top [expr { $core_top - $key_height }]
   set x [expr { $bank_right - $key_width }]
   dict set placements key_data [list $x $top MY]
-  set x [expr { $x - $back_gap - $key_width }]
+  set x [expr { $x - $key_channel - $key_width }]
   dict set placements key_tweak [list $x $top R0]
 } else {
   set key_form engine_ends
