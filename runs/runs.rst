@@ -111,3 +111,13 @@ includes taps and tie cells.
      - n/r
      - 
      - full-pass-1.rst
+   * - place-n1-channel
+     - 574a6bd
+     - global placement, N = 1, key SRAM channel
+     - -9.2
+     - -9.2
+     - n/r
+     - n/r
+     - n/r
+     - 
+     - place-n1-channel.rst

@@ -10,12 +10,13 @@ slots and sector settings and are answered with status packets on egress. The
 block is implemented flat on ASAP7 with eight SRAM macros, through
 OpenROAD-flow-scripts with the hook scripts in `flow/`.
 
-![placed layout](runs/place-n1.png)
+![placed layout](runs/place-n1-channel.png)
 
-The picture is the trial placement of run `place-n1` (one round unit): the
-four 256x128 buffers along the south edge as two facing pairs, the key SRAMs
-above them, the egress FIFO register files at the east edge, ingress pins on
-the west edge and egress pins on the east edge.
+The picture is the trial placement of run `place-n1-channel` (one round
+unit): the four 256x128 buffers along the south edge as two facing pairs, the
+key SRAMs above them with a channel of rows between them, the egress FIFO
+register files at the east edge, ingress pins on the west edge and egress pins
+on the east edge.
 
 ## Status
 
@@ -27,15 +28,15 @@ freeze has not been declared.
 
 | target (the specification's) | measured | run | commit |
 |---|---|---|---|
-| core_clk 909 ps at SS, 5% OCV, 25 ps setup uncertainty | func setup WNS +23.6 ps, TNS 0 after global placement (placement parasitics, ideal clocks, scan flops); capture +23.6 ps (capture.sdc of 9fc703e), shift +720.2 ps | `place-n1` | f5327c2 |
-| fab_clk 1.0 ns | included in the same figures | `place-n1` | f5327c2 |
+| core_clk 909 ps at SS, 5% OCV, 25 ps setup uncertainty | func setup WNS -9.2 ps, TNS -9.2 ps (one endpoint) after global placement (placement parasitics, ideal clocks, scan flops); capture -9.2 ps, shift +747.4 ps. Without the key SRAM channel (`place-n1`, f5327c2): +23.6 ps | `place-n1-channel` | 574a6bd |
+| fab_clk 1.0 ns | included in the same figures | `place-n1-channel` | 574a6bd |
 | hold at FF, 8 ps | not measured (no clock tree yet) | | |
 | one granule every 14/N core cycles | 14.000 cycles with N = 1 (`FIGURE granule_cycles` of the workload run) | `bench-n1` | f5327c2 |
 | latency at most 34 cycles, staging read to FIFO write | 33 cycles, asserted for every granule in every bench run | `bench-n1` | f5327c2 |
 | coverage: 90% of lines and branches | 100% of lines, 99.6% of branches | `coverage-1` | 9fc703e |
-| about 50,000 placed instances | 47,962 instances, fill and taps aside, before repair and the clock tree | `place-n1` | f5327c2 |
+| about 50,000 placed instances | 47,872 instances, fill and taps aside, before repair and the clock tree (47,962 in `place-n1`) | `place-n1-channel` | 574a6bd |
 | outline 3:2 at 56% utilization | core 208.60 x 139.05 µm (1.50:1), die 217.24 x 147.69 µm, 55.9% at the floorplan, 56% after global placement | `place-n1` | f5327c2 |
-| SLVT at most 25% of cells | 0.0% (repair, where SLVT enters, runs after global placement) | `place-n1` | f5327c2 |
+| SLVT at most 25% of cells | 0.0% (repair, where SLVT enters, runs after global placement) | `place-n1-channel` | 574a6bd |
 | static IR drop at most 3% per rail | not measured | | |
 | routed, extracted WNS within 20 ps of global route | not measured | | |
 | RC fit: 5% mean, 10% for 95% of 1,000 paths | not measured | | |
