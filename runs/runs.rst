@@ -121,3 +121,13 @@ includes taps and tie cells.
      - n/r
      - 
      - place-n1-channel.rst
+   * - full-pass-2
+     - 574a6bd
+     - global route (detailed route started)
+     - +0.58 (flow SDC, after repair)
+     - 0
+     - 8,607 hold buffers
+     - 0
+     - n/r
+     - 
+     - full-pass-2.rst
