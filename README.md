@@ -22,9 +22,11 @@ on the east edge.
 
 The block is **not signed off**. It is at the trial netlist: the RTL, the
 bench and the flow through global placement are complete and checked in CI.
-Clock tree, routing, GDS and the full sign-off run have not been run yet, so
-every layout, timing-at-sign-off and power figure below is still open. RTL
-freeze has not been declared.
+A first run with the stock clock tree (`full-pass-2`) reached global routing
+with no overflow and met setup in the flow's own constraints after repair,
+at the cost of 8,607 hold buffers. Detailed routing, GDS and the full
+sign-off run have not been completed, so every layout, timing-at-sign-off and
+power figure below is still open. RTL freeze has not been declared.
 
 | target (the specification's) | measured | run | commit |
 |---|---|---|---|
