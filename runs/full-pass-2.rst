@@ -40,6 +40,11 @@ the cost of 8,607 hold buffers in all; in full-pass-1 most of them sat on
 scan inputs. The clock tree plan is still the next step, since it should remove
 most of those buffers and the setup miss after the tree.
 
-Detailed routing started at 23:18; its result is not part of this record.
-Not run: detailed routing to completion, fill, GDS, extraction and every
-sign-off check after placement.
+Detailed routing then ran its first pass for about 33 minutes and had
+reached::
+
+    Completing 90% with 10005 violations.
+
+when the run was stopped, before any repair pass of the router. Not run:
+detailed routing to completion, fill, GDS, extraction and every sign-off
+check after placement.

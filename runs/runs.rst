@@ -123,11 +123,11 @@ includes taps and tie cells.
      - place-n1-channel.rst
    * - full-pass-2
      - 574a6bd
-     - global route (detailed route started)
+     - detailed route, first pass at 90%, stopped
      - +0.58 (flow SDC, after repair)
      - 0
      - 8,607 hold buffers
      - 0
-     - n/r
+     - 10,005 in the first pass
      - 
      - full-pass-2.rst
