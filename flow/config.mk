@@ -57,6 +57,8 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_placement.tcl
 export CORE_UTILIZATION_TARGET = 0.56
 export CORE_ASPECT_WIDTH_TO_HEIGHT = 1.5
+# Outline frozen at RTL freeze
+include $(FLOW_DIR)/outline.mk
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACE_HALO = 1.08 1.08
@@ -87,9 +89,16 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {80 60}
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/release_reserves.tcl
 
 # Clock tree and repair
+# Gated branches are balanced by level against the free registers, and the
+# tree is built of BUFx8 and BUFx12 only (plan in pre_cts.tcl and post_cts.tcl).
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/power_layer_rc.tcl
