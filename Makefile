@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 	$(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
 
 .PHONY: platform synth floorplan place cts route final image \
-	place-checks place-checks-bad check-floorplan check-floorplan-bad vt-share vt-share-bad clean-flow
+	outline place-checks place-checks-bad check-floorplan check-floorplan-bad vt-share vt-share-bad clean-flow
 
 # Technology set-up
 platform: $(SETUP_MK)
@@ -105,6 +105,11 @@ check-floorplan-bad:
 		echo "check_floorplan failed the bad floorplan, as it must"; \
 	fi
 
+# Outline at RTL freeze, measured on the scan-inserted placed netlist
+outline:
+	ODB=$(PLACED_ODB) UTILIZATION=0.56 ASPECT=1.5 OUTLINE_MK=flow/outline.mk \
+		$(OPENROAD) flow/scripts/outline.tcl
+
 # Layout picture of the placed design
 PLACED_DEF := $(RESULTS)/3_3_place_gp.def
 PLACED_IMAGE := $(REPORTS)/placed.png
@@ -132,3 +137,4 @@ clean-flow:
 
 # Verification and landing checks
 include mk/verify.mk
+include mk/signoff.mk

@@ -1,5 +1,11 @@
 # Die and core of auriga_cep from the synthesized cell area (PRE_FLOORPLAN_TCL)
 
+# The outline frozen at RTL freeze (outline.mk) takes precedence
+if { [info exists ::env(CORE_AREA)] && [info exists ::env(DIE_AREA)] } {
+  utl::report "Floorplan: frozen outline, core $::env(CORE_AREA), die $::env(DIE_AREA)"
+  return
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[$block getTech] getDbUnitsPerMicron]
