@@ -8,7 +8,9 @@ CELL_MODELS := tb/cells/ICGx1_ASAP7_75t_L.v
 MACRO_MODELS := $(wildcard tb/macros/*.v)
 PYTEST := PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider
 
-.PHONY: density-map ci model vectors unit fourstate bench mutants coverage early signoff-early signoff
+.PHONY: density-map ci model vectors unit fourstate bench mutants coverage early signoff-early signoff \
+	rc-fit rc-correlation rc-correlation-bad \
+	scan-sim scan-sim-bad
 
 # Reference model against the published vectors, and the bench's vector files
 model:
@@ -58,3 +60,79 @@ ci:
 DENSITY_MAP := $(REPORTS)/density.png
 density-map:
 	openroad -python -exit flow/scripts/density_map.py $(PLACED_ODB) $(DENSITY_MAP) | tee $(REPORTS)/density.txt
+
+# Scan shift simulation of a placed or routed database, every chain
+SCAN_ODB ?= $(RESULTS)/6_final.odb
+SCAN_DIR ?= $(BUILD_DIR)/scansim
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+scan-sim:
+	mkdir -p $(SCAN_DIR)
+	ODB=$(SCAN_ODB) NETLIST=$(SCAN_DIR)/netlist.v $(OPENROAD) flow/scripts/write_netlist.tcl \
+		> $(SCAN_DIR)/netlist.log 2>&1 || { tail -20 $(SCAN_DIR)/netlist.log; exit 1; }
+	ODB=$(SCAN_ODB) CHAINS=$(SCAN_DIR)/chains.txt $(OPENROAD) tests/scan/trace_chains.tcl \
+		2>&1 | tee $(SCAN_DIR)/chains.log
+	tests/scan/cell_models.sh $(CELL_MODEL_DIR) $(SCAN_DIR)/cells
+	iverilog -g2012 -o $(SCAN_DIR)/scan_shift.vvp tests/scan/scan_shift_tb.v $(SCAN_DIR)/netlist.v \
+		$(foreach flavour,R L SL,$(SCAN_DIR)/cells/cells_$(flavour).v) $(MACRO_MODELS) \
+		> $(SCAN_DIR)/compile.log 2>&1 || { grep -v "sorry: ifnone" $(SCAN_DIR)/compile.log | tail -20; exit 1; }
+	vvp -n $(SCAN_DIR)/scan_shift.vvp +chains=$(SCAN_DIR)/chains.txt 2>&1 | tee $(SCAN_DIR)/scan_shift.log
+	grep -q "^scan shift PASS" $(SCAN_DIR)/scan_shift.log
+
+# The simulation must fail on two scan inputs swapped between chains and on a
+# chain 7 flop clocked by core_clk.
+SCAN_BAD_DIR := $(BUILD_DIR)/scansim/bad
+scan-sim-bad:
+	mkdir -p $(SCAN_BAD_DIR)
+	ODB=$(SCAN_ODB) SWAP_ODB=$(SCAN_BAD_DIR)/swap.odb CLOCK_ODB=$(SCAN_BAD_DIR)/clock.odb \
+		$(OPENROAD) tests/cases/scan_sim_bad.tcl > $(SCAN_BAD_DIR)/cases.log 2>&1 \
+		|| { tail -20 $(SCAN_BAD_DIR)/cases.log; exit 1; }
+	if $(MAKE) --no-print-directory scan-sim SCAN_ODB=$(SCAN_BAD_DIR)/swap.odb SCAN_DIR=$(SCAN_BAD_DIR)/swap; then \
+		echo "scan-sim passed chains with swapped scan inputs"; exit 1; \
+	fi
+	grep "ends at scan_out" $(SCAN_BAD_DIR)/swap/chains.log
+	if $(MAKE) --no-print-directory scan-sim SCAN_ODB=$(SCAN_BAD_DIR)/clock.odb SCAN_DIR=$(SCAN_BAD_DIR)/clock; then \
+		echo "scan-sim passed a chain on the wrong clock"; exit 1; \
+	fi
+	grep "^chain 7 .* FAIL$$" $(SCAN_BAD_DIR)/clock/scan_shift.log
+	echo "scan-sim failed both bad cases, as it must"
+
+# Per-layer RC fitted to OpenRCX extraction of the routed block
+ROUTED_ODB ?= $(RESULTS)/5_route.odb
+RC_DIR := $(BUILD_DIR)/rc
+RC_TCL := flow/rc/auriga_cep_rc.tcl
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+RC_FIT_SPEF := $(RC_DIR)/rc_fit.spef
+# The fit is made on global-route lengths per layer, since those are what the
+# estimate multiplies. The fit on routed lengths is reported next to it.
+RC_FIT_BASIS ?= global
+
+rc-fit:
+	mkdir -p $(RC_DIR) flow/rc
+	ODB=$(ROUTED_ODB) RCX_RULES=$(RCX_RULES) STOCK_RC=$(PLATFORM_DIR)/setRC.tcl RC_TCL=$(RC_TCL) \
+		SPEF=$(RC_FIT_SPEF) WORK=$(RC_DIR) BASIS=$(RC_FIT_BASIS) PROJECT_DIR=$(PROJECT_DIR) \
+		$(OPENROAD) flow/scripts/rc_fit.tcl > $(RC_DIR)/rc_fit.log 2>&1 \
+		|| { tail -30 $(RC_DIR)/rc_fit.log; exit 1; }
+	cat $(RC_DIR)/rc_fit.rpt
+
+# Global-route estimate against extraction on the 1,000 worst setup paths
+rc-correlation:
+	mkdir -p $(RC_DIR)
+	ODB=$(ROUTED_ODB) RC_TCL=$(RC_TCL) RCX_RULES=$(RCX_RULES) SPEF=$(RC_DIR)/rc_correlation.spef \
+		REPORT=$(RC_DIR)/rc_correlation.rpt PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(PROJECT_DIR) \
+		$(OPENROAD) flow/scripts/rc_correlation.tcl > $(RC_DIR)/rc_correlation.log 2>&1 \
+		|| { tail -30 $(RC_DIR)/rc_correlation.log; exit 1; }
+	cat $(RC_DIR)/rc_correlation.rpt
+
+# The correlation must fail with every capacitance doubled. It reads the
+# extraction that rc-correlation wrote, to save a second one, and its report
+# must name the figures that failed.
+rc-correlation-bad:
+	rm -f $(RC_DIR)/rc_correlation_bad.rpt
+	if ODB=$(ROUTED_ODB) RC_TCL=tests/cases/rc_doubled_cap.tcl EXTRACTED_SPEF=$(RC_DIR)/rc_correlation.spef \
+		REPORT=$(RC_DIR)/rc_correlation_bad.rpt PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(PROJECT_DIR) \
+		$(OPENROAD) flow/scripts/rc_correlation.tcl > $(RC_DIR)/rc_correlation_bad.log 2>&1; then \
+		echo "rc_correlation passed an RC file with doubled capacitance"; exit 1; \
+	else \
+		grep "FAIL mean error" $(RC_DIR)/rc_correlation_bad.rpt; \
+		echo "rc_correlation failed the doubled capacitance, as it must"; \
+	fi

@@ -1,4 +1,4 @@
-include = "signoff/auriga_cep.limits.toml"
+include = ["signoff/auriga_cep.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
