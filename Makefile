@@ -138,3 +138,4 @@ clean-flow:
 # Verification and landing checks
 include mk/verify.mk
 include mk/signoff.mk
+include mk/handoff.mk

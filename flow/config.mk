@@ -101,4 +101,7 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
 
 # Reports
+# The metrics report after each stage took about four minutes here, and the
+# final report and sign-off give every figure that we use.
+export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/power_layer_rc.tcl
