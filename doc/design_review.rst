@@ -42,8 +42,8 @@ A check that has not run yet is marked planned.
      - No separate descriptor FIFO. Each packet is led by a descriptor
        entry in the data FIFO, counted in the credit, so only the Gray
        pointers, the handshake flags and the reset synchronizers cross.
-     - run stall, passed in bench-n1; crossings check of sign-off
-       (planned)
+     - run stall, passed in bench-n1; crossings check of sign-off,
+       passed on the routed design in full-pass-3
    * - R3
      - serious
      - A core reset while beat 100 of a sector waits on a stalled fabric
@@ -109,7 +109,8 @@ A check that has not run yet is marked planned.
        300 ps by the kit's own TT to SS slowdown.
      - About 720 ps of logic per cycle and 300 ps for an SRAM read, the
        latter marked as an estimate.
-     - placed timing at SS in place-n1
+     - placed timing at SS in place-n1; extracted timing at SS in
+       full-pass-3 (+11.6 ps setup)
    * - R11
      - minor
      - Two FIFO register files side by side with halos need 22.7 µm of
@@ -152,6 +153,7 @@ A check that has not run yet is marked planned.
        against the bank and the tweak key at the north against the egress
        strip. The macro placement script picks the arrangement from the
        frozen height.
-     - floorplan check in place-n1 (main arrangement, 139 µm core) and
+     - floorplan check in place-n1 and on the frozen outline
+       (208.602 x 139.050 µm, main arrangement) and
        place-short (short-core arrangement at 125 µm, legal, func WNS
        +18.5 ps, engine column at 47% local density)

@@ -27,7 +27,7 @@ core_clk register clock arrival             187 to 357 ps     310 to 415 ps
 mean core_clk register arrival              not recorded      363.8 ps
 SRAM clock arrival (core_clk)               377 to 428 ps     255 to 274 ps
 FIFO read clock arrival                     not recorded      90 to 94 ps
-setup WNS after the tree, before repair     -216.8 ps         -148.2 ps
+setup WNS after the tree, before repair     -216.8 ps         -153.9 ps
 setup WNS after repair (flow SDC)           +0.33 ps          +28.5 ps
 hold buffers                                8,134             3,828
 ==========================================  ================  ================

@@ -131,3 +131,33 @@ includes taps and tie cells.
      - 10,005 in the first pass
      - 
      - full-pass-2.rst
+   * - cts-plan-1
+     - 29d4675
+     - global route, planned clock tree on the full-pass-2 placement
+     - +10.9 (flow SDC, after repair)
+     - 0
+     - 4,048 hold buffers
+     - 0
+     - n/r
+     - 7,641
+     - cts-plan-1.rst
+   * - full-pass-3
+     - 9df6ec5
+     - GDS and sign-off: FAIL on slew, a fault string and the record
+     - +11.6 (sign-off, extracted)
+     - 0
+     - +2.8 ps at FF
+     - 0
+     - 0
+     - 7,641
+     - full-pass-3.rst
+   * - rc-fit-1
+     - 9df6ec5
+     - RC fit and correlation on full-pass-3: 1.55% mean, 4.78% at 95%, WNS 35.4 ps apart
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rc-fit-1.rst

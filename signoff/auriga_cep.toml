@@ -2,15 +2,17 @@ include = ["signoff/auriga_cep.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
-# The flow's work area and the stage judged; -D work=... -D stage=... picks another run
+# The flow's work area, variant and stage judged; -D work=... -D variant=base
+# picks another run. The ECO stage writes the variant eco.
 [vars]
 work = "build/flow"
+variant = "eco"
 stage = "6_final"
 
 [files]
 synth = "$work/results/asap7/auriga_cep/base/1_2_yosys.v"
-odb = "$work/results/asap7/auriga_cep/base/$stage.odb"
-gds = "$work/results/asap7/auriga_cep/base/6_final.gds"
+odb = "$work/results/asap7/auriga_cep/$variant/$stage.odb"
+gds = "$work/results/asap7/auriga_cep/$variant/6_final.gds"
 
 # Modes: each reads its case analysis ahead of the shared body
 [[mode]]
@@ -48,7 +50,7 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 [[fault]]
 patch = "tests/faults/fourstate_tvalid_no_reset.patch"
 command = "make fourstate"
-says = "unknown control output"
+says = "unknown control output at"
 
 # Clock-domain crossings: only the FIFO pointers, its handshake and the resets
 [[crossing]]

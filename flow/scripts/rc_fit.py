@@ -85,7 +85,7 @@ def r_squared(measured, predicted):
     return 1.0 - numpy.sum((measured - predicted) ** 2) / spread if spread > 0 else float("nan")
 
 
-def fit(lengths, capacitance, resistance, cuts, types, stock):
+def fit(lengths, capacitance, resistance, cuts, types, stock, weighting):
     """Fit one basis of lengths, return the values and the report lines."""
     stock_c, stock_r, stock_v = stock
     total = lengths.sum(axis=1)
@@ -105,9 +105,11 @@ def fit(lengths, capacitance, resistance, cuts, types, stock):
     fit_layer = used >= MINIMUM_NETS
     fit_cut = cut_used >= MINIMUM_NETS
 
-    # Weighted by 1/sqrt(value): a net's error grows with its length
+    # Either weighted by 1/sqrt(value), since a net's error grows with its
+    # length, or unweighted, which lets the long nets that set path delay
+    # decide the fit
     def solve(matrix, target, fitted, fixed):
-        weight = 1.0 / numpy.sqrt(target)
+        weight = 1.0 / numpy.sqrt(target) if weighting == "sqrt" else numpy.ones_like(target)
         rest = target - matrix[:, ~fitted] @ fixed[~fitted]
         values = fixed.copy()
         values[fitted] = nnls(matrix[:, fitted] * weight[:, None], rest * weight)
@@ -181,6 +183,7 @@ def main():
     for option in ("nets", "lengths", "stock", "database", "rules", "command", "output", "report"):
         parser.add_argument(f"--{option}", required=True)
     parser.add_argument("--basis", choices=("routed", "global"), default="global")
+    parser.add_argument("--weighting", choices=("sqrt", "none"), default="none")
     arguments = parser.parse_args()
 
     stock_layers, stock_vias, stock_wires = read_stock(arguments.stock)
@@ -214,7 +217,7 @@ def main():
     results = {}
     sections = {}
     for basis, lengths in bases.items():
-        results[basis], sections[basis] = fit(lengths, capacitance, resistance, cuts, types, stock)
+        results[basis], sections[basis] = fit(lengths, capacitance, resistance, cuts, types, stock, arguments.weighting)
     fit_r, fit_c, fit_v, wire_rc = results[arguments.basis]
 
     # Generated RC file
@@ -241,7 +244,8 @@ def main():
     lines = [f"RC fit on {arguments.database}, OpenRCX with {arguments.rules}",
              "Extracted net capacitance (ground and coupling) and resistance are fitted to the",
              "length per layer and the via cuts per cut layer by non-negative least squares,",
-             "weighted by 1/sqrt(extracted value). R^2 per layer is taken over the nets with at",
+             ("weighted by 1/sqrt(extracted value)." if arguments.weighting == "sqrt" else "unweighted.")
+             + " R^2 per layer is taken over the nets with at",
              f"least 80 % of their length on that layer, where there are {MINIMUM_DOMINANT} or more. Layers and",
              f"cuts on fewer than {MINIMUM_NETS} nets keep the stock value. Routed and global-route lengths",
              "both come from the routed database.",

@@ -63,11 +63,12 @@ The design is flat, so flat timing across a hierarchy does not apply.
 | `rtl/` | the RTL, one module per file; top `auriga_cep.v` |
 | `tb/` | the self-checking top-level bench, macro models, bench pending list |
 | `model/` | reference model: AES-256, XTS-AES-256, packing and ordering |
-| `tests/` | model tests, unit benches of the AES units, the four-state check, test inputs in `tests/cases/`, fault patches in `tests/faults/` |
-| `flow/` | ORFS configuration, constraints by mode in `flow/sdc/`, hook scripts |
-| `signoff/` | sign-off configuration, the specification's limits, pending list |
+| `tests/` | model tests, unit benches of the AES units, the four-state check, the scan shift simulation (`tests/scan/`), test inputs in `tests/cases/`, fault patches in `tests/faults/` |
+| `flow/` | ORFS configuration, constraints by mode in `flow/sdc/`, hook scripts, the frozen outline (`outline.mk`) and the fitted RC table (`rc/`) |
+| `signoff/` | sign-off configuration, the specification's limits, the bump feed points, pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and pictures |
+| `mk/` | make targets for verification, sign-off and the hand-off views |
 
 ## Tools
 
@@ -94,7 +95,27 @@ check (`make check-floorplan`), the early sign-off on the placed database
 project's placement, floorplan and SLVT checks failing on a bad input. It
 ends with a line `ci: N passed, N failed`.
 
+Sign-off, outside CI because it takes hours:
+
+    make signoff
+
+It builds the design from a clean checkout to GDS (`make final`) and then
+runs, in order: `signoff run signoff/auriga_cep.toml` in every mode (func,
+shift, capture) at the slow, typical and fast corners (`make signoff-run`),
+the scan shift simulation through all eight chains (`make scan-sim`), the
+four-state simulation (`make fourstate`), the SLVT share of the routed
+design (`make vt-share-final`), the floorplan and scan check
+(`make check-floorplan`) and the RC correlation (`make rc-correlation`). It
+ends with a line `signoff steps: N passed, N failed`. Only `SIGNOFF PASS`
+from the command signs the design off. The design is flat, so flat timing
+across a hierarchy does not apply.
+
 Other targets: `make synth`, `make floorplan`, `make cts`, `make route`,
-`make final` for the later flow stages, `make image` and `make density-map`
-for the pictures, `make vt-share` for the SLVT share, and the `*-bad` targets
-that show each of the project's own checks failing on a bad input.
+`make final` for the flow stages; `make handoff` for the hand-off views
+(GDS, netlist, LEF, SPEF and Liberty per corner, SDC per mode) in
+`build/handoff/`; `make rc-fit` to fit the per-layer RC table to OpenRCX;
+`make outline` to measure the outline (run once, at RTL freeze);
+`make power-sources` for the bump feed points; `make image`,
+`make image-final` and `make density-map` for the pictures; and the `*-bad`
+targets, which show each of the project's own checks failing on a bad
+input (`scan-sim-bad` and `rc-correlation-bad` need a routed database).
