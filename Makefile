@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 	PLATFORM_OUT=$(PLATFORM_OUT) NUM_CORES=$(NUM_CORES) \
 	$(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
 
-.PHONY: platform synth floorplan place cts route final image \
+.PHONY: platform synth floorplan place cts route final eco image \
 	outline place-checks place-checks-bad check-floorplan check-floorplan-bad vt-share vt-share-bad clean-flow
 
 # Technology set-up
@@ -60,6 +60,21 @@ route: cts
 
 final: route
 	$(ORFS) finish
+
+# ECO on the routed database, written as the flow variant eco, then its GDS
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/auriga_cep/eco
+ECO_REPORTS := $(FLOW_WORK)/reports/asap7/auriga_cep/eco
+eco: final
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_WORK)/logs/asap7/auriga_cep/eco
+	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef OUTPUT_ODB=$(ECO_RESULTS)/6_final.odb \
+		REPORT=$(ECO_REPORTS)/eco.rpt \
+		PLATFORM_DIR=$(PLATFORM_DIR) PLATFORM_OUT=$(PLATFORM_OUT) FLOW_DIR=$(PROJECT_DIR)/flow \
+		$(OPENROAD) flow/scripts/eco.tcl > $(FLOW_WORK)/logs/asap7/auriga_cep/eco/eco.log 2>&1 \
+		|| { tail -30 $(FLOW_WORK)/logs/asap7/auriga_cep/eco/eco.log; exit 1; }
+	cat $(ECO_REPORTS)/eco.rpt
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	ODB=$(ECO_RESULTS)/6_final.odb DEF=$(ECO_RESULTS)/6_final.def $(OPENROAD) flow/scripts/write_def.tcl > /dev/null
+	$(ORFS) FLOW_VARIANT=eco do-gds
 
 # Checks after global placement, one session per mode
 PLACED_ODB := $(RESULTS)/3_3_place_gp.odb

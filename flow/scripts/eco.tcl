@@ -1,0 +1,132 @@
+# ECO on the routed database: slew, capacitance and timing repair with
+# extracted parasitics at the slow and fast corners, then incremental routing
+#
+# openroad -no_init -exit flow/scripts/eco.tcl with ODB, SPEF, OUTPUT_ODB,
+# REPORT, PLATFORM_DIR, PLATFORM_OUT and FLOW_DIR set.
+
+set platform $::env(PLATFORM_DIR)
+
+proc read_list { path } {
+  set names {}
+  foreach line [split [read [open $path]] "\n"] {
+    if { $line ne "" && ![string match #* $line] } {
+      lappend names $line
+    }
+  }
+  return $names
+}
+
+proc report_state { label } {
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set line [format "%s: %d slew and %d capacitance violations, setup WNS %.1f ps, hold WNS %.1f ps" \
+    $label $slew $cap $setup $hold]
+  puts "eco: $line"
+  lappend ::report_lines $line
+}
+
+# Views of both corners
+source $platform/liberty_suppressions.tcl
+define_corners slow fast
+foreach flavour {LVT SLVT RVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    read_liberty -corner slow [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]] 0]
+    read_liberty -corner fast [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_FF_nldm_*.lib*]] 0]
+  }
+}
+foreach name {fakeram_256x128 fakeram7_64x256 fakeregfile_128x64} {
+  read_liberty -corner slow $platform/lib/NLDM/$name.lib
+  read_liberty -corner fast $platform/lib/NLDM/$name.lib
+}
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_DIR)/sdc/flow.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use [read_list $::env(PLATFORM_OUT)/dont_use.txt]
+
+# Extracted parasitics of the final report, for both corners
+# Extraction in this session would drop the router's patches before the
+# incremental route, so the flow's own SPEF is read instead.
+read_spef $::env(SPEF)
+set ::report_lines {}
+report_state "before"
+
+# Cells as they stand
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair
+# The flow's repair judged slew with global-route estimates and missed long
+# nets at the fast corner (flow_n1d: 50 pins up to 358 ps against 320 ps).
+# Repair here sees the extracted wires and keeps 10% of slew in hand.
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MAX_ROUTING_LAYER) M7
+set ::env(MIN_CLK_ROUTING_LAYER) M4
+source $platform/fastroute.tcl
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 5
+detailed_placement -max_displacement {80 60}
+check_placement
+
+# Nets whose pins were added, moved or resized lose their wires
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] } {
+    lassign [dict get $before $name] master location
+    if { $master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] } {
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      lappend touched $net
+    }
+  }
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+lappend ::report_lines "nets rerouted: [llength $touched]"
+puts "eco: [llength $touched] nets to reroute"
+
+# Incremental routing
+global_route -end_incremental
+detailed_route -output_drc [file rootname $::env(OUTPUT_ODB)]_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [detailed_route_num_drvs]
+lappend ::report_lines "detailed route violations: $violations"
+
+# Fill and supplies
+filler_placement [read_list $::env(PLATFORM_OUT)/fill_cells.txt]
+global_connect
+check_placement
+
+write_db $::env(OUTPUT_ODB)
+
+# Figures after the ECO, on a new extraction once the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file rootname $::env(OUTPUT_ODB)].spef
+write_spef $spef
+read_spef $spef
+report_state "after"
+set out [open $::env(REPORT) w]
+puts $out [join $::report_lines "\n"]
+close $out
+if { $violations > 0 } {
+  error "eco: $violations routing violations left"
+}
