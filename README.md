@@ -61,11 +61,11 @@ The design is flat, so flat timing across a hierarchy does not apply.
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file; top `auriga_cep.v` |
-| `tb/` | the self-checking top-level bench, macro models, bench pending list |
+| `tb/` | the self-checking top-level bench and the macro models |
 | `model/` | reference model: AES-256, XTS-AES-256, packing and ordering |
 | `tests/` | model tests, unit benches of the AES units, the four-state check, the scan shift simulation (`tests/scan/`), test inputs in `tests/cases/`, fault patches in `tests/faults/` |
 | `flow/` | ORFS configuration, constraints by mode in `flow/sdc/`, hook scripts, the frozen outline (`outline.mk`) and the fitted RC table (`rc/`) |
-| `signoff/` | sign-off configuration, the specification's limits, the bump feed points, pending list |
+| `signoff/` | sign-off configuration, the specification's limits, the bump feed points, the pending list of the design and its bench |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and pictures |
 | `mk/` | make targets for verification, sign-off and the hand-off views |
