@@ -1,8 +1,8 @@
 # Hand-off views from the routed design
 
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
-HANDOFF_ODB ?= $(RESULTS)/6_final.odb
-HANDOFF_GDS ?= $(RESULTS)/6_final.gds
+HANDOFF_ODB ?= $(ECO_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(ECO_RESULTS)/6_final.gds
 HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := slow typical fast
 

@@ -161,3 +161,13 @@ includes taps and tie cells.
      - 
      - 
      - rc-fit-1.rst
+   * - eco-1
+     - 56852b1
+     - ECO, GDS and sign-off: SIGNOFF PASS
+     - +16.9 (sign-off, extracted)
+     - 0
+     - +5.5 ps at FF
+     - 0
+     - 0
+     - 7,503 (sign-off cell area)
+     - eco-1.rst

@@ -10,39 +10,55 @@ slots and sector settings and are answered with status packets on egress. The
 block is implemented flat on ASAP7 with eight SRAM macros, through
 OpenROAD-flow-scripts with the hook scripts in `flow/`.
 
-![placed layout](runs/place-n1-channel.png)
+![routed layout](runs/eco-1.png)
 
-The picture is the trial placement of run `place-n1-channel` (one round
-unit): the four 256x128 buffers along the south edge as two facing pairs, the
-key SRAMs above them with a channel of rows between them, the egress FIFO
-register files at the east edge, ingress pins on the west edge and egress pins
-on the east edge.
+The picture is the routed block of run `eco-1` (one round unit): the four
+256x128 buffers along the south edge as two facing pairs, the key SRAMs
+above them with a channel of rows between them, the egress FIFO register
+files at the east edge, ingress pins on the west edge and egress pins on the
+east edge.
 
 ## Status
 
-The block is **not signed off**. It is at the trial netlist: the RTL, the
-bench and the flow through global placement are complete and checked in CI.
-A first run with the stock clock tree (`full-pass-2`) reached global routing
-with no overflow and met setup in the flow's own constraints after repair,
-at the cost of 8,607 hold buffers. Detailed routing, GDS and the full
-sign-off run have not been completed, so every layout, timing-at-sign-off and
-power figure below is still open. RTL freeze has not been declared.
+`signoff run` gives **SIGNOFF PASS** on the routed design of run `eco-1`
+(29 checks passed; frozen, antenna, rebuilt and levels not applicable;
+record written by that run). The project's own RC correlation still misses
+one of its figures, so the design is **not signed off** by the project's
+rule, which asks for the command's pass and every own script. The two open
+items stand in `signoff/pending`.
 
-| target (the specification's) | measured | run | commit |
-|---|---|---|---|
-| core_clk 909 ps at SS, 5% OCV, 25 ps setup uncertainty | func setup WNS -9.2 ps, TNS -9.2 ps (one endpoint) after global placement (placement parasitics, ideal clocks, scan flops); capture -9.2 ps, shift +747.4 ps. Without the key SRAM channel (`place-n1`, f5327c2): +23.6 ps | `place-n1-channel` | 574a6bd |
-| fab_clk 1.0 ns | included in the same figures | `place-n1-channel` | 574a6bd |
-| hold at FF, 8 ps | not measured (no clock tree yet) | | |
-| one granule every 14/N core cycles | 14.000 cycles with N = 1 (`FIGURE granule_cycles` of the workload run) | `bench-n1` | f5327c2 |
-| latency at most 34 cycles, staging read to FIFO write | 33 cycles, asserted for every granule in every bench run | `bench-n1` | f5327c2 |
-| coverage: 90% of lines and branches | 100% of lines, 99.6% of branches | `coverage-1` | 9fc703e |
-| about 50,000 placed instances | 47,872 instances, fill and taps aside, before repair and the clock tree (47,962 in `place-n1`) | `place-n1-channel` | 574a6bd |
-| outline 3:2 at 56% utilization | core 208.60 x 139.05 µm (1.50:1), die 217.24 x 147.69 µm, 55.9% at the floorplan, 56% after global placement | `place-n1` | f5327c2 |
-| SLVT at most 25% of cells | 0.0% (repair, where SLVT enters, runs after global placement) | `place-n1-channel` | 574a6bd |
-| static IR drop at most 3% per rail | not measured | | |
-| routed, extracted WNS within 20 ps of global route | not measured | | |
-| RC fit: 5% mean, 10% for 95% of 1,000 paths | not measured | | |
-| DRC and LVS | not run | | |
+RTL freeze is declared at commit f5327c2, the last change to `rtl/`. No run
+since has called for an RTL change: every bench run passes, the mutant
+survivors cannot show at the ports, and the routed design met timing. The
+outline frozen from the scan-inserted placed netlist (`make outline`) is
+in `flow/outline.mk`: core 208.602 x 139.050 µm (29,006 µm²), die
+217.242 x 147.690 µm (32,084.5 µm²), 56.18% utilization.
+
+Figures of `eco-1` come from sign-off on commit 56852b1, except where
+another run is named. Figures that involve the SRAMs rest on their
+typical-only Liberty views and are estimates.
+
+| target (the specification's) | measured | run |
+|---|---|---|
+| core_clk 909 ps at SS, 5% OCV, 25 ps setup uncertainty | setup slack +16.9 ps in func and capture, +748.4 ps in shift, extracted | `eco-1` |
+| fab_clk 1.0 ns | included in the same figures | `eco-1` |
+| hold at SS and FF, 8 ps uncertainty | hold slack +5.5 ps, worst at FF | `eco-1` |
+| scan shift at 100 MHz | shift mode timed at 10 ns, +748.4 ps; every chain shifts patterns in simulation (`make scan-sim`, 7 x 1,090 and 1 x 511 flops) | `eco-1` |
+| one granule every 14/N core cycles | 14.0 cycles with N = 1 | `eco-1` (bench) |
+| latency at most 34 cycles, staging read to FIFO write | 33 cycles, asserted for every granule in every bench run | `eco-1` (bench) |
+| coverage: 90% of lines and branches | 100% of lines, 99.6% of branches | `eco-1` |
+| about 50,000 placed instances | 54,142 placed cells with repair and the clock tree, 44,592 logic cells | `eco-1` |
+| outline 3:2 at 56% utilization at RTL freeze | core 208.602 x 139.050 µm, 56.18% from the placed scan netlist; 58.4% after the tree and repair | `make outline` on `full-pass-2`, `eco-1` |
+| SLVT at most 25% of cells | 0.5% (268 of 54,008) | `eco-1` |
+| static IR drop at most 3% per rail | 2.09% (14.6 mV), fed from bumps on 50 µm lattices | `eco-1` |
+| signals on M2 to M7, M8 and M9 power only | no signal wire above M7 | `eco-1` |
+| DRC and LVS | 0 violations in the rules that stock blocks keep (41,555 markers in 16 rules that stock blocks break too are not judged), on the 66 of 330 windows that sign-off draws; LVS by connectivity, since the kit has no device deck | `eco-1` |
+| RC fit: 5% mean, 10% for 95% of the 1,000 worst paths | 1.55% mean, 4.78% at the 95th percentile | `rc-fit-1` |
+| routed, extracted WNS within 20 ps of global route | 35.4 ps apart with the fitted table (miss); 0.7 ps with the platform's table, which the flow still uses | `rc-fit-1` |
+| power (no target) | 80.1 mW at 1.1 GHz with the workload's activity, of which SRAMs 56.1 mW | `eco-1` |
+
+The runs are described in `runs/`, and `runs/runs.rst` has the table of
+all of them.
 
 Throughput of eight blocks: the plan sets N, the number of round units, to
 the value whose placed-instance count lies nearest 50,000. One round unit gave
@@ -55,6 +71,11 @@ tall, and at the two ends of the engine column otherwise; run `place-short`
 placed the second arrangement at a forced 125 µm core.
 
 The design is flat, so flat timing across a hierarchy does not apply.
+
+Sign-off reads timing with one extraction for the slow and fast corners,
+because the kit's rules have one RC corner. Its equivalence check holds
+`scan_en` at 0, leaves `scan_out` out, and rests 84 of 26,484 compare
+points on 20,000 random cycles instead of a proof.
 
 ## Layout of the repository
 
