@@ -54,6 +54,9 @@ with setup slack +16.9 ps (func and capture at SS), hold slack +5.5 ps (FF),
 no slew, capacitance, routing or DRC violation, IR drop 2.09% and 80.1 mW.
 That run wrote ``runs/signoff.csv``. The scan shift simulation passed in
 all eight chains on this database (``make scan-sim``), and the SLVT share
-is 0.5% (268 of 54,008 cells). Not run on this database: the RC fit and the
-correlation, which ran on ``5_route.odb`` of full-pass-3 (rc-fit-1), and
-``make handoff``.
+is 0.5% (268 of 54,008 cells). ``make handoff`` wrote the hand-off views of
+this database in 6 minutes on 3 threads: GDS (79 MB), netlist (6.5 MB),
+abstract LEF, one SPEF from the kit's single RC corner under the three
+corner names, a Liberty model for each of SS, TT and FF in func mode, and
+the SDC of each mode. Not run on this database: the RC fit and the
+correlation, which ran on ``5_route.odb`` of full-pass-3 (rc-fit-1).

@@ -171,3 +171,13 @@ includes taps and tie cells.
      - 0
      - 7,503 (sign-off cell area)
      - eco-1.rst
+   * - place-frozen
+     - 56852b1
+     - global placement with the frozen outline (CI on a clean clone, 13 of 13 steps passed)
+     - -9.2
+     - -9.2
+     - n/r
+     - n/r
+     - n/r
+     - 
+     - 
