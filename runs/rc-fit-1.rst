@@ -22,6 +22,8 @@ RC table                            mean error    95th perc.     WNS at GR     l
 platform table (stock)              5.55% fail    8.09% pass     +10.9 ps      
 fit weighted by 1/sqrt(value)       4.05% pass    7.96% pass     +68.7 ps      
 fit unweighted (committed)          1.55% pass    4.78% pass     +47.0 ps      
+fit unweighted, nets over 10 µm     1.53% pass    4.66% pass     +46.4 ps      
+fit unweighted, nets over 30 µm     1.54% pass    4.54% pass     +46.3 ps      
 limits                              5%            10%            within 20 ps  
 ==================================  ============  =============  ============  ======
 
@@ -42,6 +44,18 @@ platform's table, since the fitted one would make repair at global route
 optimistic by about 35 ps. Both figures are listed as pending. The next
 step is a fanout-dependent correction or a buffered ``beat_first``, and a
 fit again after the ECO.
+
+A third attempt left the short nets out of the fit
+(``--minimum-length`` of 10 and 30 µm, on the same extraction), since their
+global-route length is least reliable. The path errors barely moved and
+the WNS gap stayed at 34.7 ps, so the gap is not a matter of the
+per-layer values. Three fits have now missed the WNS figure, and it stays
+listed with the best figure, 34.7 ps.
+
+The ECO of eco-1 split ``net8359`` for slew. Its extracted setup slack
+is +16.9 ps, 6.0 ps from the flow's own global-route figure of +10.9 ps;
+no global route of the ECO netlist exists to compare the fitted table
+with.
 
 ``make rc-correlation-bad`` reads the committed table with every
 capacitance doubled and must fail; it did.

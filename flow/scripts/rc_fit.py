@@ -85,11 +85,11 @@ def r_squared(measured, predicted):
     return 1.0 - numpy.sum((measured - predicted) ** 2) / spread if spread > 0 else float("nan")
 
 
-def fit(lengths, capacitance, resistance, cuts, types, stock, weighting):
+def fit(lengths, capacitance, resistance, cuts, types, stock, weighting, minimum_length):
     """Fit one basis of lengths, return the values and the report lines."""
     stock_c, stock_r, stock_v = stock
     total = lengths.sum(axis=1)
-    keep = (total > 0) & (capacitance > 0) & (resistance > 0)
+    keep = (total > minimum_length) & (capacitance > 0) & (resistance > 0)
     if keep.sum() < MINIMUM_NETS:
         sys.exit(f"only {keep.sum()} routed nets with extracted RC")
     lengths = lengths[keep]
@@ -184,6 +184,7 @@ def main():
         parser.add_argument(f"--{option}", required=True)
     parser.add_argument("--basis", choices=("routed", "global"), default="global")
     parser.add_argument("--weighting", choices=("sqrt", "none"), default="none")
+    parser.add_argument("--minimum-length", type=float, default=0.0)
     arguments = parser.parse_args()
 
     stock_layers, stock_vias, stock_wires = read_stock(arguments.stock)
@@ -217,7 +218,8 @@ def main():
     results = {}
     sections = {}
     for basis, lengths in bases.items():
-        results[basis], sections[basis] = fit(lengths, capacitance, resistance, cuts, types, stock, arguments.weighting)
+        results[basis], sections[basis] = fit(lengths, capacitance, resistance, cuts, types, stock, arguments.weighting,
+                                              arguments.minimum_length)
     fit_r, fit_c, fit_v, wire_rc = results[arguments.basis]
 
     # Generated RC file
