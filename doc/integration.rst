@@ -162,9 +162,10 @@ Power
 -----
 
 The block has one supply pair (VDD, VSS) on M9 pins. Static IR drop must
-stay within 3% on each rail inside the block, counted from those pins.
-The drop in the chip's grid up to the pins comes on top, so the chip must
-budget it from its own share.
+stay within 3% on each rail inside the block. We analyse it fed from bumps
+on 50 µm lattices over the M9 straps (see *Specification of the sector
+packer*, Power grid and IR drop). The drop in the chip's grid up to the
+bumps comes on top, so the chip must budget it from its own share.
 
 =============================================  ======================  ==============================
 figure                                         value                   source
@@ -172,13 +173,14 @@ figure                                         value                   source
 four 256x128 buffers                           4 x 4 mW                specification's limits
 two 64x256 key SRAMs                           2 x 3 mW                specification's limits
 two 128x64 FIFO register files                 2 x 2 mW                specification's limits
-standard cells                                 not yet measured        workload run activity
-static IR drop per rail                        not yet measured        sign-off on the routed design
+whole block, SRAMs as Liberty states them      80.1 mW, SRAMs 56.1 mW  sign-off of eco-1
+static IR drop, worst rail                     2.09% (14.6 mV)         sign-off of eco-1
 =============================================  ======================  ==============================
 
-The macros take 26 mW. The cell power and the IR drop will be measured on
-the routed design with the activity of the testbench's workload run, and
-the results will be given here with that run.
+The specification's limits give the macros 26 mW. Sign-off measured the
+whole block at 1.1 GHz with the activity of the testbench's workload run,
+at the typical corner, and counted 56.1 mW for the SRAMs from their
+Liberty views and those limits, so the SRAM figures are estimates.
 
 
 Hand-off views
@@ -193,11 +195,16 @@ view           contents
 GDS            the routed block with the kit's cell and macro layouts
                merged in
 LEF            abstract with the outline, pins and routing blockages
-Liberty        timing model of the ports at the slow and fast corners
+Liberty        timing model of the ports in func mode at SS, TT and FF,
+               each written with only its own corner loaded
 netlist        final Verilog netlist after routing
-SPEF           extracted parasitics of the routed block
+SPEF           extracted parasitics of the routed block, one extraction
+               under the three corner names (the kit's rules have one
+               RC corner)
 SDC            constraints for func, shift and capture
 =============  ==========================================================
 
-Until the block signs off, the views come from the best routed database,
-and the README states that the block is not signed off.
+The views come from the ECO database of the flow variant ``eco``.
+``signoff run`` passes on it (eco-1), and the README states what is still
+open. The clock latency inside the block is 318 ps on ``core_clk`` at SS
+(eco-1), and the port timing in the Liberty models counts from there.
