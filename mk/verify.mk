@@ -62,7 +62,7 @@ density-map:
 	openroad -python -exit flow/scripts/density_map.py $(PLACED_ODB) $(DENSITY_MAP) | tee $(REPORTS)/density.txt
 
 # Scan shift simulation of a placed or routed database, every chain
-SCAN_ODB ?= $(RESULTS)/6_final.odb
+SCAN_ODB ?= $(ECO_RESULTS)/6_final.odb
 SCAN_DIR ?= $(BUILD_DIR)/scansim
 CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 scan-sim:

@@ -60,3 +60,11 @@ abstract LEF, one SPEF from the kit's single RC corner under the three
 corner names, a Liberty model for each of SS, TT and FF in func mode, and
 the SDC of each mode. Not run on this database: the RC fit and the
 correlation, which ran on ``5_route.odb`` of full-pass-3 (rc-fit-1).
+
+The project's own sign-off steps, ``scripts/signoff.sh scan-sim fourstate
+vt-share-final check-floorplan rc-correlation`` with ``FLOW_WORK`` set to
+this run, ended ``signoff steps: 4 passed, 1 failed``. The one failure is
+the RC correlation's WNS figure of rc-fit-1, which stands in
+``signoff/pending``. In that run the scan shift simulation read the base
+variant's database; ``make scan-sim`` now reads the ECO database by
+default, on which it had passed before.
