@@ -127,14 +127,14 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr { ($cell_area + $macro_area) / $core_area }]
 set target [dict get $settings CORE_UTILIZATION_TARGET]
-set aspect [expr { $core_width / $core_height }]
+set aspect [expr { double([$die dx]) / [$die dy] }]
 note [format "core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
   $core_width $core_height $cell_area $macro_area [expr { 100 * $utilization }]]
 if { abs($utilization - $target) > 0.02 } {
   fail [format "utilization %.1f%% is not within 2 points of %.0f%%" [expr { 100 * $utilization }] [expr { 100 * $target }]]
 }
 if { abs($aspect - [dict get $settings CORE_ASPECT_WIDTH_TO_HEIGHT]) > 0.01 } {
-  fail [format "core aspect %.3f is not 3:2" $aspect]
+  fail [format "die aspect %.3f is not 3:2" $aspect]
 }
 
 # Pin sides

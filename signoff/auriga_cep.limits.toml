@@ -78,3 +78,10 @@ max = 14.014
 figure = "bench_round_units"
 min = 1
 max = 3
+
+# Outline frozen at RTL freeze: cells and macros fill 56% of the core, and the
+# block's outline is a 3:2 rectangle. Frozen core 29,006 um2, die 32,084.5 um2;
+# the ceiling adds 0.05% for rounding the outline to rows and sites.
+[[goal]]
+figure = "die_area_um2"
+max = 32100
