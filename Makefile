@@ -121,8 +121,11 @@ check-floorplan-bad:
 	fi
 
 # Outline at RTL freeze, measured on the scan-inserted placed netlist
+# The core area stays at the figure frozen at RTL freeze and the die, which is
+# the block's outline, is drawn 3:2 around it.
+FROZEN_CORE_AREA := 29006.1
 outline:
-	ODB=$(PLACED_ODB) UTILIZATION=0.56 ASPECT=1.5 OUTLINE_MK=flow/outline.mk \
+	ODB=$(PLACED_ODB) UTILIZATION=0.56 ASPECT=1.5 CORE_AREA_UM2=$(FROZEN_CORE_AREA) OUTLINE_MK=flow/outline.mk \
 		$(OPENROAD) flow/scripts/outline.tcl
 
 # Layout picture of the placed design
@@ -154,3 +157,4 @@ clean-flow:
 include mk/verify.mk
 include mk/signoff.mk
 include mk/handoff.mk
+include mk/pictures.mk
