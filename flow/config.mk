@@ -36,6 +36,11 @@ export ADDITIONAL_LEFS = $(MACRO_LEFS)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
+# Parasitics estimate
+# Per-layer RC fitted to OpenRCX extraction of this block (make rc-fit), read
+# by every stage in place of the platform's table.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc/auriga_cep_rc.tcl
+
 # Corners
 export CORNER = WC
 export CORNERS = slow fast
@@ -89,10 +94,11 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {80 60}
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/release_reserves.tcl
 
 # Clock tree and repair
-# Gated branches are balanced by level against the free registers, and the
-# tree is built of BUFx8 and BUFx12 only (plan in pre_cts.tcl and post_cts.tcl).
+# The tree is built of BUFx8 and BUFx12 only, and the gated branches are
+# lifted to the free registers afterwards (plan in pre_cts.tcl and
+# post_cts.tcl). The builder ignores -balance_levels in this release.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

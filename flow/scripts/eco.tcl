@@ -45,7 +45,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_DIR)/sdc/flow.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/rc/auriga_cep_rc.tcl
 set_dont_use [read_list $::env(PLATFORM_OUT)/dont_use.txt]
 
 # Extracted parasitics of the final report, for both corners
@@ -73,7 +73,10 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+
+# A parent that times the block flat reads hold inside it 4 to 6 ps worse
+# than the block alone, so hold is repaired to 12 ps here.
+repair_timing -hold -hold_margin 12
 detailed_placement -max_displacement {80 60}
 check_placement
 

@@ -218,7 +218,7 @@ foreach net {VDD VSS} {
 }
 
 # Setup slack at the slow corner
-source $platform/setRC.tcl
+source $::env(PROJECT_DIR)/flow/rc/auriga_cep_rc.tcl
 estimate_parasitics -placement
 set wns [sta::worst_slack_cmd max]
 set tns [sta::total_negative_slack_cmd max]
