@@ -2,15 +2,17 @@
 # the project's own scripts for what it does not judge
 
 FINAL_ODB := $(ECO_RESULTS)/6_final.odb
-SIGNOFF_STEPS := signoff-run scan-sim fourstate vt-share-final check-floorplan rc-correlation
+SIGNOFF_ARGS ?= --record
+SIGNOFF_STEPS := signoff-run scan-sim fourstate vt-share-final check-floorplan rc-correlation \
+	clock-arrivals hold-loads path-reports image-units
 
-.PHONY: signoff signoff-run vt-share-final power-sources image-final
+.PHONY: signoff signoff-run vt-share-final power-sources image-final clock-arrivals clock-arrivals-bad hold-loads path-reports
 
 signoff: eco
 	scripts/signoff.sh $(SIGNOFF_STEPS)
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_WORK) -D variant=eco --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_WORK) -D variant=eco -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full
 
 vt-share-final:
 	VT_INPUT=$(FINAL_ODB) $(OPENROAD) flow/scripts/vt_share.tcl
@@ -26,3 +28,40 @@ FINAL_IMAGE := $(REPORTS)/final.png
 image-final:
 	ODB=$(FINAL_ODB) DEF=$(FINAL_DEF) $(OPENROAD) flow/scripts/write_def.tcl > /dev/null
 	$(PYTHON_EXE) flow/scripts/layout_image.py $(FINAL_DEF) $(FINAL_IMAGE) $(IMAGE_LEFS)
+
+# Register clock arrivals at SS on the extracted routed design, held to the
+# skew aim of 60 ps for each clock
+FINAL_SPEF := $(ECO_RESULTS)/6_final.spef
+CLOCK_SKEW_LIMIT := 60
+clock-arrivals:
+	ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) CORNER=slow SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+		REPORT=$(ECO_REPORTS)/clock_arrivals.rpt PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(PROJECT_DIR) \
+		$(OPENROAD) flow/scripts/clock_arrivals.tcl > $(ECO_REPORTS)/clock_arrivals.log 2>&1 \
+		|| { tail -40 $(ECO_REPORTS)/clock_arrivals.log; exit 1; }
+	cat $(ECO_REPORTS)/clock_arrivals.rpt
+
+# The check must fail on a database with one register clocked six buffers late
+CLOCK_BAD_ODB := $(BUILD_DIR)/clock_arrivals_bad.odb
+clock-arrivals-bad:
+	ODB=$(FINAL_ODB) BAD_ODB=$(CLOCK_BAD_ODB) $(OPENROAD) tests/cases/clock_late_register.tcl
+	if ODB=$(CLOCK_BAD_ODB) CORNER=slow SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+		PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(PROJECT_DIR) \
+		$(OPENROAD) flow/scripts/clock_arrivals.tcl > $(BUILD_DIR)/clock_arrivals_bad.log 2>&1; then \
+		echo "clock-arrivals passed a register clocked late"; exit 1; \
+	fi
+	grep FAIL $(BUILD_DIR)/clock_arrivals_bad.log
+	echo "clock-arrivals failed the late register, as it must"
+
+# Hold buffers sorted by what they feed
+hold-loads:
+	ODB=$(FINAL_ODB) $(OPENROAD) flow/scripts/hold_loads.tcl
+
+# Worst paths with each net's fanout: setup of every mode at SS, hold at FF
+path-reports:
+	for corner in slow fast; do \
+		ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) CORNER=$$corner REPORT=$(ECO_REPORTS)/paths_$$corner.rpt \
+		PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(PROJECT_DIR) \
+		$(OPENROAD) flow/scripts/path_report.tcl > $(ECO_REPORTS)/paths_$$corner.log 2>&1 \
+		|| { tail -30 $(ECO_REPORTS)/paths_$$corner.log; exit 1; }; \
+	done
+	grep -A40 "=== nets" $(ECO_REPORTS)/paths_slow.rpt

@@ -9,6 +9,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Gated branches up to the ungated registers
+source $::env(FLOW_DIR)/scripts/balance_gates.tcl
+
 # Buffers of the ungated tree below a clock port
 proc tree_buffers { root_net } {
   set found {}
@@ -101,6 +104,9 @@ foreach entry $::sram_clock_pins {
 }
 global_connect
 detailed_placement
+
+# Chains in the order of the leaf clock nets
+source $::env(FLOW_DIR)/scripts/scan_restitch.tcl
 estimate_parasitics -placement
 
 # Arrivals after the change
@@ -116,10 +122,11 @@ foreach entry $::sram_clock_pins {
 }
 
 # Post-CTS setup margin
-# Global routing read 48.6 ps worse than the placement estimate after the
-# tree (full-pass-2), so repair here aims 40 ps above zero and leaves the
-# global-route repair little to do.
-set ::env(SETUP_SLACK_MARGIN) 40
+# Global routing read 77.6 ps worse than the placement estimate after the
+# tree in closure-1 (48.6 ps in full-pass-2 with the platform's RC table), so
+# repair here aims 70 ps above zero and leaves the global-route repair little
+# to do.
+set ::env(SETUP_SLACK_MARGIN) 70
 repair_timing_helper
 unset ::env(SETUP_SLACK_MARGIN)
 detailed_placement
