@@ -4,7 +4,7 @@
 FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 SIGNOFF_ARGS ?= --record
 SIGNOFF_STEPS := signoff-run scan-sim fourstate vt-share-final check-floorplan rc-correlation \
-	clock-arrivals hold-loads path-reports image-units
+	clock-arrivals hold-loads path-reports image-units handoff
 
 .PHONY: signoff signoff-run vt-share-final power-sources image-final clock-arrivals clock-arrivals-bad hold-loads path-reports
 

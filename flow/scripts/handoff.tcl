@@ -8,31 +8,10 @@ set platform $::env(PLATFORM_DIR)
 set sdc_dir $::env(PROJECT_DIR)/flow/sdc
 set output $::env(OUTPUT_DIR)
 set work $::env(WORK_DIR)
-set dry_run [expr { [info exists ::env(DRY_RUN)] && $::env(DRY_RUN) }]
 set corner [expr { $step eq "model" ? $::env(CORNER) : "slow" }]
-set corners {slow SS typical TT fast FF}
-if { ![dict exists $corners $corner] } {
-  error "unknown corner $corner"
-}
+source $::env(PROJECT_DIR)/flow/scripts/handoff_corner.tcl
 
-# Views of the corner
-# The SRAM macros have typical views only, so their timing in the slow and
-# fast views is an estimate.
-source $platform/liberty_suppressions.tcl
-set process [dict get $corners $corner]
-foreach flavour {LVT SLVT RVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${process}_nldm_*.lib*]]
-    read_liberty [lindex $files 0]
-  }
-}
-foreach name {fakeram_256x128 fakeram7_64x256 fakeregfile_128x64} {
-  read_liberty $platform/lib/NLDM/$name.lib
-}
-read_db $::env(ODB)
-set block [ord::get_db_block]
-
-# Netlist, abstract and parasitics
+# Netlists, abstract and parasitics
 if { $step eq "physical" } {
   set physical_only {}
   foreach lib [[ord::get_db] getLibs] {
@@ -49,6 +28,7 @@ if { $step eq "physical" } {
     }
   }
   write_verilog -remove_cells $physical_only $output/auriga_cep.v
+  write_verilog -include_pwr_gnd $output/auriga_cep_physical.v
 
   # The occupied layers are blocked only over the bounding box of the
   # shapes, which leaves a strip along the north edge of the die open, so
@@ -72,20 +52,28 @@ if { $step eq "physical" } {
   puts -nonewline $channel "[string range $text 0 [expr { $obstruction_start - 1 }]]$obstructions"
   close $channel
 
+  # Die and macro outlines for the drop maps
+  set channel [open $work/outlines.tsv w]
+  puts $channel [join [list die - [expr { [$die xMin] / double($dbu) }] [expr { [$die yMin] / double($dbu) }] \
+    [expr { [$die xMax] / double($dbu) }] [expr { [$die yMax] / double($dbu) }]] "\t"]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      puts $channel [join [list [$inst getName] [[$inst getMaster] getName] \
+        [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] \
+        [expr { [$box xMax] / double($dbu) }] [expr { [$box yMax] / double($dbu) }]] "\t"]
+    }
+  }
+  close $channel
+
   # The extraction rules hold a single, nominal RC corner, so every corner's
   # SPEF is the same extraction and only the cell views differ.
+  # OpenRCX leaves a capacitance summary in the working folder.
+  cd $work
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   set spef $output/auriga_cep_slow.spef
-  if { $dry_run } {
-    # Dry run on the global route: estimated parasitics, no extraction
-    source $platform/setRC.tcl
-    estimate_parasitics -global_routing -spef_file $spef
-  } else {
-    # OpenRCX leaves a capacitance summary in the working folder
-    cd $work
-    define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef
-  }
+  write_spef $spef
   file copy -force $spef $output/auriga_cep_typical.spef
   file copy -force $spef $output/auriga_cep_fast.spef
   exit
@@ -114,6 +102,9 @@ if { $step eq "sdc" } {
   set channel [open $flat_sdc]
   set text [read $channel]
   close $channel
+  if { [regexp -line {^\s*source\s.*$} $text line] } {
+    error "$flat_sdc reads another file: $line"
+  }
   set channel [open $output/auriga_cep_$mode.sdc w]
   puts $channel "# auriga_cep, $mode mode"
   puts $channel "set_units -time ps -capacitance fF"
@@ -122,13 +113,14 @@ if { $step eq "sdc" } {
   exit
 }
 
-# Timing model, functional mode
+# Timing model of a mode
 # The model counts an input's driving cell into every arc from it, the clock
-# port's into every arc of the block, so the functional SDC is read without
-# its set_driving_cell lines. Port delays, loads and derates are set aside by
+# port's into every arc of the block, so the mode's SDC is read without its
+# set_driving_cell lines. Port delays, loads and derates are set aside by
 # write_timing_model itself.
-set source [open $output/auriga_cep_func.sdc]
-set undriven_sdc $work/auriga_cep_func_${corner}_undriven.sdc
+set mode $::env(MODE)
+set source [open $output/auriga_cep_$mode.sdc]
+set undriven_sdc $work/auriga_cep_${mode}_${corner}_undriven.sdc
 set sink [open $undriven_sdc w]
 foreach line [split [read $source] "\n"] {
   if { ![string match "set_driving_cell *" $line] } {
@@ -137,10 +129,6 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $sink
-tee -quiet -variable sdc_log "read_sdc $undriven_sdc"
-if { [regexp -line {^.*(WARNING|ERROR).*$} $sdc_log line] } {
-  error "[file tail $undriven_sdc]: $line"
-}
-set_propagated_clock [all_clocks]
-write_timing_model -library_name auriga_cep_$corner -cell_name auriga_cep \
-  $output/auriga_cep_$corner.lib
+read_mode_sdc $undriven_sdc $mode
+write_timing_model -library_name auriga_cep_${mode}_$corner -cell_name auriga_cep \
+  $output/auriga_cep_${mode}_$corner.lib
