@@ -134,11 +134,23 @@ foreach flops $old_chains {
   }
 }
 
+# Register clock arrivals of the tree just built
+set arrival_of [dict create]
+foreach clock {core_clk fab_clk} {
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set arrival_of [[$iterm getInst] getName] [get_property $pin arrival_max_rise]
+  }
+}
+
 # New order per clock
 # Leaf clusters are cut into vertical stripes of about equal flop count, one
-# per chain, and walked from south to north within a stripe. Inside a cluster
-# the walk goes to the nearest flop not yet taken. The joined walk is cut into
-# chains of equal length.
+# per chain, and the stripes into bands 20 um tall, walked from south to
+# north. Within a band the clusters go from the latest clock to the earliest,
+# so a hop between clusters mostly lands on an earlier clock and needs no
+# hold buffer. Inside a cluster the walk goes to the nearest flop not yet
+# taken. The joined walk is cut into chains of equal length.
+set band_height [expr { 20 * $dbu }]
 set new_chains {}
 foreach {clock first count} [list core_clk 0 $::env(SCAN_CHAINS_CORE) fab_clk $::env(SCAN_CHAINS_CORE) $::env(SCAN_CHAINS_FAB)] {
   set flops [concat {*}[lrange $old_chains $first [expr { $first + $count - 1 }]]]
@@ -156,7 +168,13 @@ foreach {clock first count} [list core_clk 0 $::env(SCAN_CHAINS_CORE) fab_clk $:
       incr sum_y $y
     }
     set size [llength $members]
-    lappend centroids [list $leaf [expr { $sum_x / $size }] [expr { $sum_y / $size }] $size]
+    set arrival 0.0
+    foreach flop $members {
+      set arrival [expr { $arrival + [dict get $arrival_of [$flop getName]] }]
+    }
+    set center_y [expr { $sum_y / $size }]
+    lappend centroids [list $leaf [expr { $sum_x / $size }] $center_y $size \
+      [expr { $center_y / $band_height }] [expr { $arrival / $size }]]
   }
   set total [llength $flops]
   set stripes [lrepeat $count {}]
@@ -169,7 +187,7 @@ foreach {clock first count} [list core_clk 0 $::env(SCAN_CHAINS_CORE) fab_clk $:
   set walk {}
   set position {0 0}
   foreach stripe $stripes {
-    foreach entry [lsort -integer -index 2 $stripe] {
+    foreach entry [lsort -integer -index 4 [lsort -real -decreasing -index 5 $stripe]] {
       set left [dict get $clusters [lindex $entry 0]]
       while { [llength $left] } {
         lassign $position from_x from_y
@@ -286,5 +304,22 @@ while { [llength $candidates] } {
   set candidates $next
 }
 
+# Hops onto a clock later by over 2 ps, the ones that can need a hold buffer
+proc later_hops { chains arrival_of } {
+  set count 0
+  foreach flops $chains {
+    set previous ""
+    foreach flop $flops {
+      set arrival [dict get $arrival_of [$flop getName]]
+      if { $previous ne "" && $arrival > $previous + 2.0 } {
+        incr count
+      }
+      set previous $arrival
+    }
+  }
+  return $count
+}
+
 set lengths [lmap ordered $new_chains { llength $ordered }]
 puts "scan_restitch: chain lengths $lengths, leaf changes [leaf_changes $old_chains] before and [leaf_changes $new_chains] after, $removed buffers removed"
+puts "scan_restitch: hops onto a later clock [later_hops $old_chains $arrival_of] before and [later_hops $new_chains $arrival_of] after"
