@@ -105,11 +105,16 @@ RC_FIT_SPEF := $(RC_DIR)/rc_fit.spef
 # The fit is made on global-route lengths per layer, since those are what the
 # estimate multiplies. The fit on routed lengths is reported next to it.
 RC_FIT_BASIS ?= global
+# The per-net fit matches each net's total resistance and capacitance, yet
+# the estimate put the data paths of closure-2 5.5% short of extraction and
+# its WNS 46.6 ps high. Scaling every value by 1.10 brought the WNS within
+# 4.2 ps on the same database, so the written table carries that factor.
+RC_FIT_SCALE ?= 1.10
 
 rc-fit:
 	mkdir -p $(RC_DIR) flow/rc
 	ODB=$(ROUTED_ODB) RCX_RULES=$(RCX_RULES) STOCK_RC=$(PLATFORM_DIR)/setRC.tcl RC_TCL=$(RC_TCL) \
-		SPEF=$(RC_FIT_SPEF) WORK=$(RC_DIR) BASIS=$(RC_FIT_BASIS) PROJECT_DIR=$(PROJECT_DIR) \
+		SPEF=$(RC_FIT_SPEF) WORK=$(RC_DIR) BASIS=$(RC_FIT_BASIS) SCALE=$(RC_FIT_SCALE) PROJECT_DIR=$(PROJECT_DIR) \
 		$(OPENROAD) flow/scripts/rc_fit.tcl > $(RC_DIR)/rc_fit.log 2>&1 \
 		|| { tail -30 $(RC_DIR)/rc_fit.log; exit 1; }
 	cat $(RC_DIR)/rc_fit.rpt

@@ -4,6 +4,7 @@
 # STOCK_RC (the platform's setRC.tcl), RC_TCL (the file to write), SPEF, WORK
 # (a folder for the tables and the report) and PROJECT_DIR set. BASIS is
 # global (default) or routed, the lengths that the written fit multiplies.
+# SCALE multiplies every written value (default 1).
 
 set work $::env(WORK)
 file mkdir $work
@@ -94,7 +95,8 @@ close $channel
 # Fit and generated RC file
 set database [string map [list $::env(PROJECT_DIR)/ ""] $::env(ODB)]
 set basis [expr { [info exists ::env(BASIS)] ? $::env(BASIS) : "global" }]
+set scale [expr { [info exists ::env(SCALE)] ? $::env(SCALE) : 1.0 }]
 exec python3 $::env(PROJECT_DIR)/flow/scripts/rc_fit.py \
-  --nets $work/net_rc.csv --lengths $work/wire_length.csv --stock $::env(STOCK_RC) \
+  --nets $work/net_rc.csv --lengths $work/wire_length.csv --stock $::env(STOCK_RC) --scale $scale \
   --database $database --rules [file tail $::env(RCX_RULES)] --command "make rc-fit" \
   --basis $basis --output $::env(RC_TCL) --report $work/rc_fit.rpt >@ stdout 2>@ stderr
