@@ -29,16 +29,19 @@ image-final:
 	ODB=$(FINAL_ODB) DEF=$(FINAL_DEF) $(OPENROAD) flow/scripts/write_def.tcl > /dev/null
 	$(PYTHON_EXE) flow/scripts/layout_image.py $(FINAL_DEF) $(FINAL_IMAGE) $(IMAGE_LEFS)
 
-# Register clock arrivals at SS on the extracted routed design, held to the
-# skew aim of 60 ps for each clock
+# Register clock arrivals on the extracted routed design, one corner a
+# session, held to the skew aim of 60 ps for each clock at SS
 FINAL_SPEF := $(ECO_RESULTS)/6_final.spef
 CLOCK_SKEW_LIMIT := 60
 clock-arrivals:
-	ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) CORNER=slow SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
-		REPORT=$(ECO_REPORTS)/clock_arrivals.rpt PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(PROJECT_DIR) \
-		$(OPENROAD) flow/scripts/clock_arrivals.tcl > $(ECO_REPORTS)/clock_arrivals.log 2>&1 \
-		|| { tail -40 $(ECO_REPORTS)/clock_arrivals.log; exit 1; }
-	cat $(ECO_REPORTS)/clock_arrivals.rpt
+	for corner in slow typical fast; do \
+		env ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) CORNER=$$corner \
+		$$( [ $$corner = slow ] && echo SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) ) \
+		REPORT=$(ECO_REPORTS)/clock_arrivals_$$corner.rpt PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(PROJECT_DIR) \
+		$(OPENROAD) flow/scripts/clock_arrivals.tcl > $(ECO_REPORTS)/clock_arrivals_$$corner.log 2>&1 \
+		|| { tail -40 $(ECO_REPORTS)/clock_arrivals_$$corner.log; exit 1; }; \
+		grep -v "^  behind" $(ECO_REPORTS)/clock_arrivals_$$corner.rpt; \
+	done
 
 # The check must fail on a database with one register clocked six buffers late
 CLOCK_BAD_ODB := $(BUILD_DIR)/clock_arrivals_bad.odb
