@@ -181,3 +181,43 @@ includes taps and tie cells.
      - n/r
      - 
      - 
+   * - closure-1 c1
+     - ec5b58c
+     - global route (3:2 die, fanout 32, fitted RC, lifted gates, chains by leaf net)
+     - +10.4 (global route)
+     - 0
+     - +10.0 at global route, 1,754 buffers
+     - 0
+     - n/r
+     - 
+     - closure-1.rst
+   * - closure-1 c2
+     - ec5b58c
+     - global route, post-CTS margin 70 ps
+     - +10.8 (global route)
+     - 0
+     - +10.1 at global route, 1,760 buffers
+     - 0
+     - n/r
+     - 
+     - closure-1.rst
+   * - closure-1 c3
+     - 71bfd08
+     - global route, chains ordered by clock arrival in 20 µm bands
+     - +10 or more (global route, no repair)
+     - 0
+     - +10.0 at global route, 1,475 buffers
+     - 0
+     - n/r
+     - 
+     - closure-1.rst
+   * - closure-2
+     - 71bfd08
+     - clean ``make signoff``, cut off in the ECO's routing (machine shut down)
+     - -35.3 (routed, extracted, before the ECO)
+     - n/r
+     - -3.6 at SS before the ECO
+     - 0
+     - 0 after detailed routing
+     - n/r
+     - closure-2.rst
