@@ -66,7 +66,10 @@ ECO_RESULTS := $(FLOW_WORK)/results/asap7/auriga_cep/eco
 ECO_REPORTS := $(FLOW_WORK)/reports/asap7/auriga_cep/eco
 eco: final
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_WORK)/logs/asap7/auriga_cep/eco
-	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef OUTPUT_ODB=$(ECO_RESULTS)/6_final.odb \
+	ODB=$(RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_routed.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(OPENROAD) flow/scripts/extract.tcl > $(FLOW_WORK)/logs/asap7/auriga_cep/eco/extract.log 2>&1 \
+		|| { tail -30 $(FLOW_WORK)/logs/asap7/auriga_cep/eco/extract.log; exit 1; }
+	ODB=$(RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_routed.spef OUTPUT_ODB=$(ECO_RESULTS)/6_final.odb \
 		REPORT=$(ECO_REPORTS)/eco.rpt \
 		PLATFORM_DIR=$(PLATFORM_DIR) PLATFORM_OUT=$(PLATFORM_OUT) FLOW_DIR=$(PROJECT_DIR)/flow \
 		$(OPENROAD) flow/scripts/eco.tcl > $(FLOW_WORK)/logs/asap7/auriga_cep/eco/eco.log 2>&1 \

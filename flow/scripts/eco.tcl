@@ -1,7 +1,8 @@
 # ECO on the routed database: slew, capacitance and timing repair with
 # extracted parasitics at the slow and fast corners, then incremental routing
 #
-# openroad -no_init -exit flow/scripts/eco.tcl with ODB, SPEF, OUTPUT_ODB,
+# openroad -no_init -exit flow/scripts/eco.tcl with ODB, SPEF (extract.tcl's),
+# OUTPUT_ODB,
 # REPORT, PLATFORM_DIR, PLATFORM_OUT and FLOW_DIR set.
 
 set platform $::env(PLATFORM_DIR)
@@ -48,9 +49,10 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/rc/auriga_cep_rc.tcl
 set_dont_use [read_list $::env(PLATFORM_OUT)/dont_use.txt]
 
-# Extracted parasitics of the final report, for both corners
+# Extracted parasitics of the routed database, for both corners
 # Extraction in this session would drop the router's patches before the
-# incremental route, so the flow's own SPEF is read instead.
+# incremental route, so extract.tcl writes the SPEF in a session of its own,
+# with the kit's resistances.
 read_spef $::env(SPEF)
 set ::report_lines {}
 report_state "before"
@@ -118,6 +120,10 @@ filler_placement [read_list $::env(PLATFORM_OUT)/fill_cells.txt]
 global_connect
 check_placement
 
+# The fitted table sourced above lives in the database's technology. The
+# kit's resistances go back before writing, so that every extraction of the
+# ECO database, this one included, sees the values that sign-off uses.
+source $platform/setRC.tcl
 write_db $::env(OUTPUT_ODB)
 
 # Figures after the ECO, on a new extraction once the database is written

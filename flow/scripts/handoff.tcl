@@ -69,7 +69,10 @@ if { $step eq "physical" } {
   # The extraction rules hold a single, nominal RC corner, so every corner's
   # SPEF is the same extraction and only the cell views differ.
   # OpenRCX leaves a capacitance summary in the working folder.
+  # The kit's resistances replace the fitted table in the database's
+  # technology, where OpenRCX reads them.
   cd $work
+  source $platform/setRC.tcl
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   set spef $output/auriga_cep_slow.spef

@@ -44,6 +44,9 @@ if { [info exists ::env(EXTRACTED_SPEF)] } {
   lappend lines "extracted parasitics: read from $spef"
 } else {
   set spef $::env(SPEF)
+  # The flow writes the fitted table into the database's technology, where
+  # OpenRCX reads resistance, so the kit's values go back first.
+  source $platform/setRC.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef

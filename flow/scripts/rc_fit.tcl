@@ -11,7 +11,11 @@ file mkdir $work
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
-# Extraction
+# Extraction with the kit's resistances
+# The flow writes the fitted table into the database's technology, where
+# OpenRCX reads resistance, so the platform's table goes back first.
+read_liberty [file dirname $::env(STOCK_RC)]/lib/NLDM/fakeram_256x128.lib
+source $::env(STOCK_RC)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(SPEF)
