@@ -34,7 +34,14 @@ foreach mode {func shift capture} {
   set_propagated_clock [all_clocks]
   set check [expr { $corner eq "fast" ? "min" : "max" }]
   puts $out "\n=== $mode, worst [expr { $check eq "max" ? "setup" : "hold" }] path"
-  puts $out [report_checks -path_delay $check -fields {fanout cap slew} -digits 1 -format full_clock_expanded]
+  # report_checks prints and returns nothing, so its text is captured
+  sta::redirect_string_begin
+  report_checks -path_delay $check -fields {fanout cap slew} -digits 1 -format full_clock_expanded
+  set text [sta::redirect_string_end]
+  if { ![string match "*slack*" $text] } {
+    error "path_report: no $mode path was reported"
+  }
+  puts $out $text
 
   if { $mode eq "func" && $check eq "max" } {
     set fanouts [dict create]
