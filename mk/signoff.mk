@@ -62,9 +62,12 @@ hold-loads:
 # Worst paths with each net's fanout: setup of every mode at SS, hold at FF
 path-reports:
 	for corner in slow fast; do \
-		ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) CORNER=$$corner REPORT=$(ECO_REPORTS)/paths_$$corner.rpt \
-		PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(PROJECT_DIR) \
-		$(OPENROAD) flow/scripts/path_report.tcl > $(ECO_REPORTS)/paths_$$corner.log 2>&1 \
-		|| { tail -30 $(ECO_REPORTS)/paths_$$corner.log; exit 1; }; \
+		for mode in func shift capture; do \
+			ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) MODE=$$mode CORNER=$$corner \
+			REPORT=$(ECO_REPORTS)/paths_$${corner}_$$mode.rpt PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(PROJECT_DIR) \
+			$(OPENROAD) flow/scripts/path_report.tcl > $(ECO_REPORTS)/paths_$${corner}_$$mode.log 2>&1 \
+			|| { tail -30 $(ECO_REPORTS)/paths_$${corner}_$$mode.log; exit 1; }; \
+		done; \
+		cat $(ECO_REPORTS)/paths_$${corner}_{func,shift,capture}.rpt > $(ECO_REPORTS)/paths_$$corner.rpt; \
 	done
 	grep -A40 "=== nets" $(ECO_REPORTS)/paths_slow.rpt

@@ -1,10 +1,13 @@
-# Worst paths of a routed database with each net's fanout, one corner a session
+# Worst paths of a routed database with each net's fanout, one mode and
+# corner a session
 #
-# openroad -no_init -exit flow/scripts/path_report.tcl with ODB, SPEF, CORNER
-# (slow or fast), PLATFORM_DIR, PROJECT_DIR and REPORT set. At the slow
-# corner it reports the worst setup path of each mode and the nets of more
-# than FANOUT_LIMIT loads (default 32) on the 1,000 worst func setup paths;
-# at the fast corner the worst hold path of each mode.
+# openroad -no_init -exit flow/scripts/path_report.tcl with ODB, SPEF, MODE,
+# CORNER (slow or fast), PLATFORM_DIR, PROJECT_DIR and REPORT set. At the
+# slow corner it reports the worst setup path of each path group and, in
+# func, the nets of more than FANOUT_LIMIT loads (default 32) on the 1,000
+# worst setup paths; at the fast corner the worst hold path of each group.
+# read_sdc adds to the constraints already read, so each mode needs a
+# session of its own.
 
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
@@ -27,52 +30,52 @@ set out [open $::env(REPORT) w]
 puts $out "database: $::env(ODB)"
 puts $out "parasitics: $::env(SPEF)"
 puts $out "corner: $corner"
+puts $out "mode: $::env(MODE)"
 
-foreach mode {func shift capture} {
-  read_sdc $::env(PROJECT_DIR)/flow/sdc/$mode.sdc
-  read_sdc $::env(PROJECT_DIR)/flow/sdc/auriga_cep.sdc
-  set_propagated_clock [all_clocks]
-  set check [expr { $corner eq "fast" ? "min" : "max" }]
-  puts $out "\n=== $mode, worst [expr { $check eq "max" ? "setup" : "hold" }] path"
-  # report_checks prints and returns nothing, so its text is captured
-  sta::redirect_string_begin
-  report_checks -path_delay $check -fields {fanout cap slew} -digits 1 -format full_clock_expanded
-  set text [sta::redirect_string_end]
-  if { ![string match "*slack*" $text] } {
-    error "path_report: no $mode path was reported"
-  }
-  puts $out $text
+set mode $::env(MODE)
+read_sdc $::env(PROJECT_DIR)/flow/sdc/$mode.sdc
+read_sdc $::env(PROJECT_DIR)/flow/sdc/auriga_cep.sdc
+set_propagated_clock [all_clocks]
+set check [expr { $corner eq "fast" ? "min" : "max" }]
+puts $out "\n=== $mode, worst [expr { $check eq "max" ? "setup" : "hold" }] path"
+# report_checks prints and returns nothing, so its text is captured
+sta::redirect_string_begin
+report_checks -path_delay $check -fields {fanout cap slew} -digits 1 -format full_clock_expanded
+set text [sta::redirect_string_end]
+if { ![string match "*slack*" $text] } {
+  error "path_report: no $mode path was reported"
+}
+puts $out $text
 
-  if { $mode eq "func" && $check eq "max" } {
-    set fanouts [dict create]
-    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if { $pin eq "NULL" || $pin eq "" || [get_property $pin is_port] } {
-          continue
-        }
-        if { [get_property $pin direction] ne "output" } {
-          continue
-        }
-        set net [get_nets -of_objects $pin]
-        if { $net eq "" } {
-          continue
-        }
-        set name [get_full_name $net]
-        if { [dict exists $fanouts $name] } {
-          continue
-        }
-        set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
-        dict set fanouts $name $loads
+if { $mode eq "func" && $check eq "max" } {
+  set fanouts [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { $pin eq "NULL" || $pin eq "" || [get_property $pin is_port] } {
+        continue
       }
+      if { [get_property $pin direction] ne "output" } {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      if { $net eq "" } {
+        continue
+      }
+      set name [get_full_name $net]
+      if { [dict exists $fanouts $name] } {
+        continue
+      }
+      set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
+      dict set fanouts $name $loads
     }
-    set high [lsort -integer -decreasing -index 1 [lmap {name loads} $fanouts {
-      expr { $loads > $fanout_limit ? [list $name $loads] : [continue] }
-    }]]
-    puts $out "\n=== nets of more than $fanout_limit loads on the 1000 worst func setup paths: [llength $high]"
-    foreach entry $high {
-      puts $out [format "  %-50s %d loads" {*}$entry]
-    }
+  }
+  set high [lsort -integer -decreasing -index 1 [lmap {name loads} $fanouts {
+    expr { $loads > $fanout_limit ? [list $name $loads] : [continue] }
+  }]]
+  puts $out "\n=== nets of more than $fanout_limit loads on the 1000 worst func setup paths: [llength $high]"
+  foreach entry $high {
+    puts $out [format "  %-50s %d loads" {*}$entry]
   }
 }
 close $out
