@@ -74,3 +74,16 @@ scheme = "other"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["shift", "capture"]
 reason = "in the test modes scan_mode bypasses the reset synchronizers, so ATPG drives reset from the ports"
+
+# Released views, which make handoff-commit-views copies from a build
+[[rebuilt]]
+committed = "handoff/auriga_cep.lef"
+built = "build/handoff/auriga_cep.lef"
+
+[[rebuilt]]
+committed = "handoff/auriga_cep_*.lib"
+built = "build/handoff/auriga_cep_*.lib"
+
+[[rebuilt]]
+committed = "handoff/auriga_cep_pins.rst"
+built = "build/handoff/auriga_cep_pins.rst"
