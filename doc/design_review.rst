@@ -110,7 +110,7 @@ A check that has not run yet is marked planned.
      - About 720 ps of logic per cycle and 300 ps for an SRAM read, the
        latter marked as an estimate.
      - placed timing at SS in place-n1; extracted timing at SS in
-       full-pass-3 (+11.6 ps setup)
+       full-pass-3 (+11.6 ps setup) and in closure-3 (+4.2 ps setup)
    * - R11
      - minor
      - Two FIFO register files side by side with halos need 22.7 µm of
@@ -153,7 +153,8 @@ A check that has not run yet is marked planned.
        against the bank and the tweak key at the north against the egress
        strip. The macro placement script picks the arrangement from the
        frozen height.
-     - floorplan check in place-n1 and on the frozen outline
-       (208.602 x 139.050 µm, main arrangement) and
+     - floorplan check in place-n1, on the first frozen outline
+       (208.602 x 139.050 µm core) and on the 3:2 die of closure-1
+       (210.438 x 137.430 µm core, main arrangement), and
        place-short (short-core arrangement at 125 µm, legal, func WNS
        +18.5 ps, engine column at 47% local density)

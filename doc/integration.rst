@@ -8,8 +8,10 @@ its inner design in *Specification of the sector packer*. These notes give
 what the chip needs to place, connect, time and test it. The DPU carries
 eight instances, one per write pipeline.
 
-The outline is a 3:2 rectangle fixed at RTL freeze. The estimate is a core
-of about 202 x 135 µm, and the frozen figure will replace it here.
+The block's outline is its die, a 3:2 rectangle of 219.078 x 146.070 µm
+(32,000.7 µm²) with its origin at the lower left, fixed at RTL freeze. The
+core inside it is 210.438 x 137.430 µm, 4.32 µm in from every edge. Every
+figure below names the run that made it. Runs are recorded in ``runs/``.
 
 
 Clocks
@@ -32,6 +34,23 @@ stalls and the credit holds the engine back, with nothing lost.
 
 The block is timed with 25 ps of setup uncertainty and 8 ps of hold
 uncertainty on both clocks. Scan shift runs both clocks at 100 MHz.
+
+The chip balances its clocks against the block's insertion delay, the mean
+arrival at the block's registers from its clock pin. The table gives it
+per corner with the extracted parasitics of run closure-3
+(``clock_arrivals.tcl``), with the spread of the registers' arrivals and
+the SRAM clocks, which arrive early on purpose.
+
+============  ======  ===============  =================  =======  =================
+clock         corner  insertion delay  register arrivals  spread   SRAM clock pins
+============  ======  ===============  =================  =======  =================
+``core_clk``  SS      347.8 ps         329.0 to 386.9 ps  57.9 ps  217.0 to 266.8 ps
+              TT      263.3 ps         246.4 to 299.4 ps  52.9 ps  163.5 to 205.9 ps
+              FF      215.3 ps         199.5 to 249.7 ps  50.3 ps  133.3 to 172.3 ps
+``fab_clk``   SS      188.4 ps         179.0 to 195.9 ps  16.9 ps  81.8 to 84.4 ps
+              TT      139.2 ps         133.5 to 144.5 ps  11.0 ps  59.9 to 62.6 ps
+              FF      111.0 ps         107.8 to 114.8 ps  7.1 ps   47.1 to 49.9 ps
+============  ======  ===============  =================  =======  =================
 
 
 Resets
@@ -64,8 +83,8 @@ Port timing
 The budgets below are the specification's. Outside delays are counted
 from the mean arrival of the clock at the block's port registers, so the
 chip should deliver the neighbour's clock aligned with that point. The
-block's insertion delay from its clock pin to that mean will be given in
-the Liberty model. Skew between the port registers is checked at
+block's insertion delay to that mean is in the table under Clocks, and
+the Liberty models count their port timing from there. Skew between the port registers is checked at
 sign-off and comes out of the block's share.
 
 ====================================  ==========  =========  =========  =================
@@ -103,11 +122,16 @@ south    ``scan_mode``, ``scan_en``, ``scan_in[7:0]``,               18
 north    none
 =======  ==========================================================  =====
 
-The west edge carries 219 pins along about 135 µm, one every 0.6 µm,
-which leaves plenty of tracks. Signal pins sit on layers between M2 and
-M7, and the exact positions and layers are in the LEF. Inside the block M2 to M7 carry
-signals and M8 and M9 carry power, so the chip cannot route over the
-block. Power comes in on M9 pins over the whole block.
+The west edge carries 219 pins between y = 105.5 and 141.9 µm, and the
+east edge 189 pins between y = 31.7 and 111.9 µm, measured from the die's
+lower left corner. Signal pins sit on M4 on the west and east
+edges and on M5 on the south edge. Inside the block M2 to M7
+carry signals and M8 and M9 carry power, so the chip cannot route over the
+block. Every pin with its side, layer and position is listed in the pin
+table below, which ``make handoff`` writes from the routed database
+(run closure-3). The abstract LEF gives the same pins with their shapes.
+
+.. include:: ../handoff/auriga_cep_pins.rst
 
 
 Scan
@@ -126,7 +150,10 @@ on ``fab_clk``, so both clocks must be pulsed in shift. ``scan_in[k]``
 feeds chain ``k`` and ``scan_out[k]`` ends it. ``scan_out`` is held low
 while ``scan_en`` is low. The two flops of each reset synchronizer are not
 in a chain, and in ``scan_mode`` the reset ports reach the logic directly.
-The chain lengths will be stated here once the chains are stitched.
+Chains 0 to 6 hold 1,090 flops each and chain 7 holds 511. Every SDFH scan
+flop has only a QN output, so each hop inverts. The hand-off's STIL file
+gives each chain's ports, clock, length and flop order with the inversion
+of each flop, and the set-up and load procedures.
 
 
 Reading the egress
@@ -161,50 +188,108 @@ and then the packets that had not started.
 Power
 -----
 
-The block has one supply pair (VDD, VSS) on M9 pins. Static IR drop must
-stay within 3% on each rail inside the block. We analyse it fed from bumps
-on 50 µm lattices over the M9 straps (see *Specification of the sector
-packer*, Power grid and IR drop). The drop in the chip's grid up to the
-bumps comes on top, so the chip must budget it from its own share.
+The block has one supply pair (VDD, VSS) on M9 pins, the block's M9 straps
+over the whole core (10.8 µm pitch). Static IR drop must stay within 3% on
+each rail inside the block. Our figure assumes that the chip feeds the
+block from flip-chip bumps as follows, and the chip's grid must feed it at
+least that well.
 
-=============================================  ======================  ==============================
-figure                                         value                   source
-=============================================  ======================  ==============================
-four 256x128 buffers                           4 x 4 mW                specification's limits
-two 64x256 key SRAMs                           2 x 3 mW                specification's limits
-two 128x64 FIFO register files                 2 x 2 mW                specification's limits
-whole block, SRAMs as Liberty states them      80.1 mW, SRAMs 56.1 mW  sign-off of eco-1
-static IR drop, worst rail                     2.09% (14.6 mV)         sign-off of eco-1
-=============================================  ======================  ==============================
+=====  ==========================================  =======================
+rail   bumps                                       feed into the block
+=====  ==========================================  =======================
+VDD    50 µm lattice from (25, 25) µm, 12 bumps    the M9 straps of the
+       over the core                               rail under each 16 µm
+VSS    50 µm lattice from (50, 50) µm, 8 bumps     pad, three points along
+       over the core                               each strap
+=====  ==========================================  =======================
 
-The specification's limits give the macros 26 mW. Sign-off measured the
-whole block at 1.1 GHz with the activity of the testbench's workload run,
-at the typical corner, and counted 56.1 mW for the SRAMs from their
-Liberty views and those limits, so the SRAM figures are estimates.
+The exact points are in the sign-off configuration's bump list, written by
+``make power-sources``. The drop in the chip's grid up to the bumps comes
+on top, so the chip must budget it from its own share.
+
+=============================================  ============================  ===================
+figure                                         value                         source
+=============================================  ============================  ===================
+four 256x128 buffers                           4 x 4 mW                      specification's
+                                                                             limits
+two 64x256 key SRAMs                           2 x 3 mW                      specification's
+                                                                             limits
+two 128x64 FIFO register files                 2 x 2 mW                      specification's
+                                                                             limits
+whole block, typical corner, workload          79.5 mW                       closure-3
+of which the eight macros                      56.1 mW (estimate)            closure-3
+of which standard cells                        23.4 mW, clock tree 7.9 mW    closure-3
+leakage, typical corner                        1.10 mW                       closure-3
+worst static drop, VDD                         2.24% (15.7 mV)               closure-3
+worst static drop, VSS                         1.73% (12.1 mV)               closure-3
+=============================================  ============================  ===================
+
+Sign-off measured the whole block at 1.1 GHz with the activity of the
+testbench's workload run, at the typical corner, and counted the SRAMs
+from their Liberty views plus the specification's powers, so the SRAM
+figures are estimates.
 
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views below from a clean checkout into
-``build/handoff/``. None of them is kept in the repository.
+``make handoff`` builds the views below into ``build/handoff/`` from the
+ECO database that sign-off judged, and fails if any view is missing or
+empty. The abstract LEF, the pin table and the Liberty models are also
+kept in ``handoff/``, and sign-off checks that a build gives the same
+files. The GDS, netlists and SPEF stay out of the repository.
 
-=============  ==========================================================
-view           contents
-=============  ==========================================================
-GDS            the routed block with the kit's cell and macro layouts
-               merged in
-LEF            abstract with the outline, pins and routing blockages
-Liberty        timing model of the ports in func mode at SS, TT and FF,
-               each written with only its own corner loaded
-netlist        final Verilog netlist after routing
-SPEF           extracted parasitics of the routed block, one extraction
-               under the three corner names (the kit's rules have one
-               RC corner)
-SDC            constraints for func, shift and capture
-=============  ==========================================================
+===========================  ==========================================================
+view                         contents
+===========================  ==========================================================
+``auriga_cep.gds``           the routed block with the kit's cell and macro layouts
+                             merged in
+``auriga_cep.v``             netlist without fill, tap and decap cells
+``auriga_cep_physical.v``    netlist with every cell and the supply connections
+``auriga_cep.lef``           abstract with the outline, pins and routing blockages
+``auriga_cep_pins.rst``      pin table, included above
+``auriga_cep_MODE.sdc``      constraints of func, shift and capture, each standing
+                             alone with its port budgets as figures
+``auriga_cep_CORNER.spef``   extracted parasitics under the names slow, typical and
+                             fast. The kit's rules have one RC corner, so the three
+                             files hold one OpenRCX extraction.
+``auriga_cep_MODE_CORNER``   Liberty models of func and shift at SS, TT and FF, each
+``.lib``                     written with only its own corner loaded and from an SDC
+                             without driving cells
+``auriga_cep_scan.stil``     chains, ports, clocks, flop order, ``scan_mode`` and
+                             ``scan_en``
+``timing/``                  summary per mode and corner (setup, hold, recovery,
+                             removal, clock gating, pulse width) and the 20 worst setup
+                             paths at SS and hold paths at FF of each mode
+``ir/``                      worst static drop of each rail with its map, power by
+                             group
+``setup/``                   the generated technology set-up (cell lists), the fitted
+                             RC table and the SLVT share, each naming its script
+===========================  ==========================================================
 
-The views come from the ECO database of the flow variant ``eco``.
-``signoff run`` passes on it (eco-1), and the README states what is still
-open. The clock latency inside the block is 318 ps on ``core_clk`` at SS
-(eco-1), and the port timing in the Liberty models counts from there.
+In shift, OpenSTA passes no clock through a clock gate whose SE pin is
+held at 1, so the shift models and reports set those pins to 0. The scan
+ports of the shift models are then timed at 100 MHz. ``scan_en`` and
+``scan_mode`` carry no arcs in any model, because every mode holds them
+by case analysis.
+
+
+Open items
+----------
+
+- The block is not signed off by the project's own rule: sign-off passes
+  (closure-3), but the per-layer RC table that placement and global
+  routing use misses its correlation figure, 59.9 ps between the estimated
+  and the extracted WNS against 20 ps. The routed block is timed on its
+  own extraction, so the figures above are not affected.
+- Hold inside the block is +9.7 ps at FF. Flat timing in the parent reads
+  it 4 to 6 ps worse, so about +4 ps is left there.
+- The register skew of core_clk is 57.9 ps at SS, and the latest
+  registers sit in the dispatcher and egress area. The parent's budgets for
+  the egress side count from the mean arrival.
+- Eight blocks at N = 1 carry 80.5 Gb/s, half of the DPU's 160 Gb/s. N = 2
+  needs a larger outline and a new run.
+- The SRAM timing and power rest on typical-only views and are estimates.
+- The Liberty models and LEF in ``handoff/`` come from closure-3.
+  ``signoff run --release`` on the release commit is recorded in
+  ``runs/closure-3.rst``.

@@ -108,7 +108,9 @@ RC_FIT_BASIS ?= global
 # The per-net fit matches each net's total resistance and capacitance, yet
 # the estimate put the data paths of closure-2 5.5% short of extraction and
 # its WNS 46.6 ps high. Scaling every value by 1.10 brought the WNS within
-# 4.2 ps on the same database, so the written table carries that factor.
+# 4.2 ps on the same database, so the committed table carries that factor.
+# That extraction still used the fitted resistances, and on closure-3 with
+# the kit's the committed table misses the WNS figure by 59.9 ps.
 RC_FIT_SCALE ?= 1.10
 
 rc-fit:

@@ -221,3 +221,13 @@ includes taps and tie cells.
      - 0 after detailed routing
      - n/r
      - closure-2.rst
+   * - closure-3
+     - 1c4204c, ECO and sign-off steps again at 560d7f4
+     - clean ``make signoff``: SIGNOFF PASS, RC correlation misses its WNS figure
+     - +4.2 (sign-off, extracted)
+     - 0
+     - +9.7 ps at FF, 1,389 buffers
+     - 0
+     - 0
+     - 7,296 (sign-off cell area)
+     - closure-3.rst

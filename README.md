@@ -10,52 +10,68 @@ slots and sector settings and are answered with status packets on egress. The
 block is implemented flat on ASAP7 with eight SRAM macros, through
 OpenROAD-flow-scripts with the hook scripts in `flow/`.
 
-![routed layout](runs/eco-1.png)
+![routed layout by unit](runs/closure-3-units.png)
 
-The picture is the routed block of run `eco-1` (one round unit): the four
-256x128 buffers along the south edge as two facing pairs, the key SRAMs
-above them with a channel of rows between them, the egress FIFO register
-files at the east edge, ingress pins on the west edge and egress pins on the
-east edge.
+The picture is the routed block of run `closure-3` (one round unit), with
+its standard cells coloured by unit (`make image-units`). Blocks enter on
+the west edge into the ingress stage and realigner, which sit beside the
+tweak unit. The packer and the order queue and dispatcher fill the
+channels between the staging and bypass buffers along the south, with the
+key SRAMs above them. The round unit fills the south-east, and the egress
+writer, the FIFO register files and the fab output lead to the egress pins
+on the east edge. Combinational cells carry no unit name in the flat
+netlist, so their unit is taken from the registers they connect to.
 
 ## Status
 
-`signoff run` gives **SIGNOFF PASS** on the routed design of run `eco-1`
-(29 checks passed; frozen, antenna, rebuilt and levels not applicable;
-record written by that run). The project's own RC correlation still misses
-one of its figures, so the design is **not signed off** by the project's
-rule, which asks for the command's pass and every own script. The two open
-items stand in `signoff/pending`.
+`signoff run` gives **SIGNOFF PASS** on the routed design of the clean run
+`closure-3`, in func, shift and capture at the slow, typical and fast
+corners (28 checks passed; lock, frozen, antenna, rebuilt, levels and record
+not applicable in that checkout, which has no lock folder beside it and
+listed no rebuilt views yet). The project's own steps ended
+`signoff steps: 10 passed, 1 failed`: the RC correlation still misses its WNS figure, so the
+design is **not signed off** by the project's rule, which asks for the
+command's pass and every own script. That item stands in
+`signoff/pending`.
 
-RTL freeze is declared at commit f5327c2, the last change to `rtl/`. No run
-since has called for an RTL change: every bench run passes, the mutant
-survivors cannot show at the ports, and the routed design met timing. The
-outline frozen from the scan-inserted placed netlist (`make outline`) is
-in `flow/outline.mk`: core 208.602 x 139.050 µm (29,006 µm²), die
-217.242 x 147.690 µm (32,084.5 µm²), 56.18% utilization.
+The clean run `closure-3` built the block from a fresh checkout of commit
+1c4204c with an empty build folder and 10 threads. Its first sign-off
+failed on slew at four pins, because our own extraction had used the
+fitted RC table's resistances instead of the kit's. Commit 560d7f4 fixed
+the extraction, and `make signoff` then ran again in the same checkout from
+the routed database: every flow stage was up to date, and the ECO and all
+sign-off steps ran anew. So the figures below come from one build, but not
+from one uninterrupted run of `make signoff`.
 
-Figures of `eco-1` come from sign-off on commit 56852b1, except where
-another run is named. Figures that involve the SRAMs rest on their
-typical-only Liberty views and are estimates.
+RTL freeze is declared at commit f5327c2, the last change to `rtl/`. The
+outline was frozen at RTL freeze and is drawn with a 3:2 die around the
+frozen core area (`make outline`, `flow/outline.mk`): die
+219.078 x 146.070 µm (32,000.7 µm²), core 210.438 x 137.430 µm at 56.35%
+utilization.
+
+Figures come from `closure-3`, except where another run is named. Figures that involve the SRAMs rest on
+their typical-only Liberty views and are estimates.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core_clk 909 ps at SS, 5% OCV, 25 ps setup uncertainty | setup slack +16.9 ps in func and capture, +748.4 ps in shift, extracted | `eco-1` |
-| fab_clk 1.0 ns | included in the same figures | `eco-1` |
-| hold at SS and FF, 8 ps uncertainty | hold slack +5.5 ps, worst at FF | `eco-1` |
-| scan shift at 100 MHz | shift mode timed at 10 ns, +748.4 ps; every chain shifts patterns in simulation (`make scan-sim`, 7 x 1,090 and 1 x 511 flops) | `eco-1` |
-| one granule every 14/N core cycles | 14.0 cycles with N = 1 | `eco-1` (bench) |
-| latency at most 34 cycles, staging read to FIFO write | 33 cycles, asserted for every granule in every bench run | `eco-1` (bench) |
-| coverage: 90% of lines and branches | 100% of lines, 99.6% of branches | `eco-1` |
-| about 50,000 placed instances | 54,142 placed cells with repair and the clock tree, 44,592 logic cells | `eco-1` |
-| outline 3:2 at 56% utilization at RTL freeze | core 208.602 x 139.050 µm, 56.18% from the placed scan netlist; 58.4% after the tree and repair | `make outline` on `full-pass-2`, `eco-1` |
-| SLVT at most 25% of cells | 0.5% (268 of 54,008) | `eco-1` |
-| static IR drop at most 3% per rail | 2.09% (14.6 mV), fed from bumps on 50 µm lattices | `eco-1` |
-| signals on M2 to M7, M8 and M9 power only | no signal wire above M7 | `eco-1` |
-| DRC and LVS | 0 violations in the rules that stock blocks keep (41,555 markers in 16 rules that stock blocks break too are not judged), on the 66 of 330 windows that sign-off draws; LVS by connectivity, since the kit has no device deck | `eco-1` |
-| RC fit: 5% mean, 10% for 95% of the 1,000 worst paths | 1.55% mean, 4.78% at the 95th percentile | `rc-fit-1` |
-| routed, extracted WNS within 20 ps of global route | 35.4 ps apart with the fitted table (miss); 0.7 ps with the platform's table, which the flow still uses | `rc-fit-1` |
-| power (no target) | 80.1 mW at 1.1 GHz with the workload's activity, of which SRAMs 56.1 mW | `eco-1` |
+| core_clk 909 ps at SS, 5% OCV, 25 ps setup uncertainty | setup slack +4.2 ps in func and capture, +733.9 ps in shift, extracted | `closure-3` |
+| fab_clk 1.0 ns | included in the same figures | `closure-3` |
+| hold at SS and FF, 8 ps uncertainty | hold slack +9.7 ps at FF (+31.7 ps at SS), against the aim of +8 ps at FF for flat timing in the parent | `closure-3` |
+| scan shift at 100 MHz | shift mode timed at 10 ns, +733.9 ps; every chain shifts patterns in simulation on the routed netlist (`make scan-sim`, 7 x 1,090 and 1 x 511 flops) | `closure-3` |
+| one granule every 14/N core cycles | 14.0 cycles with N = 1 | `closure-3` (bench) |
+| latency at most 34 cycles, staging read to FIFO write | 33 cycles, asserted for every granule in every bench run | `closure-3` (bench) |
+| coverage: 90% of lines and branches | 100% of lines, 99.6% of branches | `closure-3` |
+| about 50,000 placed instances | 51,680 placed cells with repair and the clock tree, 44,592 logic cells | `closure-3` |
+| outline 3:2 at 56% utilization at RTL freeze, die area at most 32,100 µm² | die 219.078 x 146.070 µm (1.4998:1, 32,000.7 µm²), core 210.438 x 137.430 µm at 56.35% from the placed scan netlist; 57.9% after the tree and repair | `make outline`, `closure-3` |
+| SLVT at most 25% of cells | 0.5% (250 of 51,546) | `closure-3` |
+| static IR drop at most 3% per rail | VDD 2.24% (15.7 mV), VSS 1.73% (12.1 mV), fed from bumps on 50 µm lattices | `closure-3` |
+| signals on M2 to M7, M8 and M9 power only | no signal wire above M7 | `closure-3` |
+| DRC and LVS | 0 violations in the rules that stock blocks keep (42,366 markers in 18 rules that stock blocks break too are not judged), on the 66 of 330 windows that sign-off draws; LVS by connectivity, since the kit has no device deck | `closure-3` |
+| RC fit: 5% mean, 10% for 95% of the 1,000 worst paths | 1.90% mean, 3.44% at the 95th percentile, extracted with the kit's resistances | `closure-3` |
+| routed, extracted WNS within 20 ps of global route | 59.9 ps apart (miss, in `signoff/pending`) | `closure-3` |
+| register skew of core_clk at SS, aim 60 ps | 57.9 ps (core_clk), 16.9 ps (fab_clk), own script on the extracted design | `closure-3` |
+| hold buffers, aim fewer than 1,500 | 1,389: 980 after the tree, 219 at global route, 190 in the ECO | `closure-3` |
+| power (no target) | 79.5 mW at 1.1 GHz with the workload's activity, of which SRAMs 56.1 mW (estimate) | `closure-3` |
 
 The runs are described in `runs/`, and `runs/runs.rst` has the table of
 all of them.
@@ -74,8 +90,34 @@ The design is flat, so flat timing across a hierarchy does not apply.
 
 Sign-off reads timing with one extraction for the slow and fast corners,
 because the kit's rules have one RC corner. Its equivalence check holds
-`scan_en` at 0, leaves `scan_out` out, and rests 84 of 26,484 compare
-points on 20,000 random cycles instead of a proof.
+`scan_en` at 0, leaves `scan_out` out, and rests some compare points on
+random simulation instead of a proof.
+
+### Open
+
+- RC correlation: the fitted table's WNS at global route lies 59.9 ps from
+  the routed, extracted WNS, against 20 ps (`signoff/pending`,
+  `runs/closure-3.rst`). Mean and 95th-percentile errors pass. Three
+  attempts missed; the cause on the worst path is a weak flop output whose
+  load the estimate puts 27% low. Next: bound the transition and load of
+  flop outputs in repair, fit again on an extraction with the kit's
+  resistances, and make a new clean run.
+- The global-route setup margin of 10 ps is 22 ps short for the same
+  reason. The ECO repairs the rest.
+- The figures come from one build, whose ECO and sign-off steps ran twice
+  (see Status). No uninterrupted `make signoff` of the release commit has
+  been made, and `signoff run --release` on the release commit is recorded in
+  `runs/closure-3.rst`.
+- Register skew of core_clk at SS is 57.9 ps, 2.1 ps inside the aim. Its
+  late end is one subtree whose H-tree branch points were moved to macro
+  edges. An own trunk in the channels was not built.
+- Eight blocks at N = 1 carry 80.5 Gb/s against the DPU's 160 Gb/s. This
+  follows the plan's rule for N and needs the block owner's decision.
+- Five mutant survivors, which no port can show (`runs/mutants-n1.rst`).
+- DRC ran on 66 of the 330 windows that sign-off draws, and LVS traces
+  connectivity only, because the kit has no device deck. Figures that
+  involve the SRAMs rest on typical-only views and are estimates.
+- CI took 30 minutes on 4 threads (1c4204c), against the aim of 20.
 
 ## Layout of the repository
 
@@ -87,7 +129,8 @@ points on 20,000 random cycles instead of a proof.
 | `tests/` | model tests, unit benches of the AES units, the four-state check, the scan shift simulation (`tests/scan/`), test inputs in `tests/cases/`, fault patches in `tests/faults/` |
 | `flow/` | ORFS configuration, constraints by mode in `flow/sdc/`, hook scripts, the frozen outline (`outline.mk`) and the fitted RC table (`rc/`) |
 | `signoff/` | sign-off configuration, the specification's limits, the bump feed points, the pending list of the design and its bench |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, release notes |
+| `handoff/` | the released abstract LEF, pin table and Liberty models, compared by sign-off with a fresh build |
 | `runs/` | run table, run records and pictures |
 | `mk/` | make targets for verification, sign-off and the hand-off views |
 
@@ -120,23 +163,29 @@ Sign-off, outside CI because it takes hours:
 
     make signoff
 
-It builds the design from a clean checkout to GDS (`make final`) and then
-runs, in order: `signoff run signoff/auriga_cep.toml` in every mode (func,
-shift, capture) at the slow, typical and fast corners (`make signoff-run`),
-the scan shift simulation through all eight chains (`make scan-sim`), the
+It builds the design from a clean checkout to GDS and through the ECO stage
+(`make eco`) and then runs, in order: `signoff run signoff/auriga_cep.toml`
+in every mode (func, shift, capture) at the slow, typical and fast corners,
+recording its figures in `runs/signoff.csv` (`make signoff-run`), the scan
+shift simulation through all eight chains (`make scan-sim`), the
 four-state simulation (`make fourstate`), the SLVT share of the routed
 design (`make vt-share-final`), the floorplan and scan check
-(`make check-floorplan`) and the RC correlation (`make rc-correlation`). It
-ends with a line `signoff steps: N passed, N failed`. Only `SIGNOFF PASS`
-from the command signs the design off. The design is flat, so flat timing
-across a hierarchy does not apply.
+(`make check-floorplan`), the RC correlation (`make rc-correlation`), the
+register clock arrivals at each corner with the 60 ps skew aim at SS
+(`make clock-arrivals`), the hold buffers by load (`make hold-loads`), the
+worst paths with each net's fanout (`make path-reports`), the picture by
+unit (`make image-units`) and the hand-off views (`make handoff`). It ends
+with a line `signoff steps: N passed, N failed`. Only `SIGNOFF PASS` from
+the command signs the design off.
 
 Other targets: `make synth`, `make floorplan`, `make cts`, `make route`,
 `make final` for the flow stages; `make handoff` for the hand-off views
-(GDS, netlist, LEF, SPEF and Liberty per corner, SDC per mode) in
-`build/handoff/`; `make rc-fit` to fit the per-layer RC table to OpenRCX;
+in `build/handoff/` (listed in `doc/integration.rst`) and
+`make handoff-commit-views` to copy the released ones into `handoff/`;
+`make rc-fit` to fit the per-layer RC table to OpenRCX;
 `make outline` to measure the outline (run once, at RTL freeze);
 `make power-sources` for the bump feed points; `make image`,
 `make image-final` and `make density-map` for the pictures; and the `*-bad`
 targets, which show each of the project's own checks failing on a bad
-input (`scan-sim-bad` and `rc-correlation-bad` need a routed database).
+input (`scan-sim-bad`, `rc-correlation-bad` and `clock-arrivals-bad` need a
+routed database, `image-units-bad` a placed one).
