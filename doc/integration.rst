@@ -291,5 +291,5 @@ Open items
   needs a larger outline and a new run.
 - The SRAM timing and power rest on typical-only views and are estimates.
 - The Liberty models and LEF in ``handoff/`` come from closure-3.
-  ``signoff run --release`` on the release commit is recorded in
-  ``runs/closure-3.rst``.
+  ``signoff run --release`` on commit faaf388 gives SIGNOFF PASS, with
+  each committed view equal to a fresh build.

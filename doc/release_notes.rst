@@ -44,8 +44,10 @@ a static drop of 2.24% on VDD and 0 DRC violations in the judged rules.
 The project's own steps ended ``signoff steps: 10 passed, 1 failed``: the
 RC correlation misses its WNS figure, so release 1.0 is not signed off by
 the project's rule.
-``signoff run --release`` on the release commit is recorded in
-``runs/closure-3.rst``.
+``signoff run --release`` on commit faaf388, in closure-3's build folder,
+gives SIGNOFF PASS with 30 checks, among them the rebuilt views (8 of 8)
+and the record (18 of 18). It does not judge the project's own steps, so
+the RC correlation stays open beside it.
 
 Open items
 ----------

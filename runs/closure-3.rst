@@ -199,6 +199,13 @@ stays in ``signoff/pending``.
 Release sign-off
 ----------------
 
-``signoff run signoff/auriga_cep.toml --release`` on the release commit,
-which adds the views of this run to ``handoff/`` and lists them under
-``[[rebuilt]]``, in the same build folder.
+``signoff run signoff/auriga_cep.toml --release`` on commit faaf388, which
+adds the views of this run to ``handoff/`` and lists them under
+``[[rebuilt]]``, in the same build folder, from 15:06 to 15:34 UTC::
+
+    PASS  rebuilt      8 of 8 items passed, 1 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS auriga_cep: 30 passed; not applicable: lock, frozen, antenna, levels
+
+The command does not run the project's own steps, so the RC correlation
+stays open beside this pass.

@@ -231,3 +231,13 @@ includes taps and tie cells.
      - 0
      - 7,296 (sign-off cell area)
      - closure-3.rst
+   * - closure-3 release
+     - faaf388
+     - ``signoff run --release`` on closure-3's build: SIGNOFF PASS, rebuilt views equal
+     - +4.2 (sign-off, extracted)
+     - 0
+     - +9.7 ps at FF
+     - 0
+     - 0
+     - 7,296 (sign-off cell area)
+     - closure-3.rst

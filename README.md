@@ -106,8 +106,9 @@ random simulation instead of a proof.
   reason. The ECO repairs the rest.
 - The figures come from one build, whose ECO and sign-off steps ran twice
   (see Status). No uninterrupted `make signoff` of the release commit has
-  been made, and `signoff run --release` on the release commit is recorded in
-  `runs/closure-3.rst`.
+  been made. `signoff run --release` on commit faaf388, in closure-3's
+  build folder, gives SIGNOFF PASS (30 checks, rebuilt views and record
+  among them), but it does not judge the project's own RC correlation.
 - Register skew of core_clk at SS is 57.9 ps, 2.1 ps inside the aim. Its
   late end is one subtree whose H-tree branch points were moved to macro
   edges. An own trunk in the channels was not built.
