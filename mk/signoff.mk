@@ -6,7 +6,8 @@ SIGNOFF_ARGS ?= --record
 SIGNOFF_STEPS := signoff-run scan-sim fourstate vt-share-final check-floorplan rc-correlation \
 	clock-arrivals hold-loads path-reports image-units handoff
 
-.PHONY: signoff signoff-run vt-share-final power-sources image-final clock-arrivals clock-arrivals-bad hold-loads path-reports
+.PHONY: signoff signoff-run vt-share-final power-sources image-final clock-arrivals clock-arrivals-bad hold-loads path-reports \
+	path-reports-bad
 
 signoff: eco
 	scripts/signoff.sh $(SIGNOFF_STEPS)
@@ -71,3 +72,15 @@ path-reports:
 		cat $(ECO_REPORTS)/paths_$${corner}_{func,shift,capture}.rpt > $(ECO_REPORTS)/paths_$$corner.rpt; \
 	done
 	grep -A40 "=== nets" $(ECO_REPORTS)/paths_slow.rpt
+
+# The report must fail where no path is constrained
+PATH_BAD_DIR := $(BUILD_DIR)/path_report_bad
+path-reports-bad:
+	mkdir -p $(PATH_BAD_DIR)
+	if ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) MODE=unclocked CORNER=slow REPORT=$(PATH_BAD_DIR)/paths.rpt \
+		PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(PROJECT_DIR)/tests/cases/path_report_unclocked \
+		$(OPENROAD) flow/scripts/path_report.tcl > $(PATH_BAD_DIR)/paths.log 2>&1; then \
+		echo "path-reports passed a design without clocks"; exit 1; \
+	fi
+	grep "no unclocked path was reported" $(PATH_BAD_DIR)/paths.log
+	echo "path-reports failed the unclocked design, as it must"

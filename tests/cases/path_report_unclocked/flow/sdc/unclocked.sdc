@@ -1,0 +1,1 @@
+# Mode without clocks, for the path report's bad case
