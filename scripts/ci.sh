@@ -1,31 +1,60 @@
 #!/usr/bin/env bash
-# Landing checks, in order; each step is one make target
+# Landing checks; each step is one make target
+#
+# The simulation steps and the flow steps share no files, so the two groups
+# run side by side, each in order. The simulation group's output is printed
+# once it ends.
 set -u
 
-steps=(model unit fourstate bench mutants coverage place vt-share check-floorplan signoff-early check-floorplan-bad place-checks-bad vt-share-bad)
+simulation=(model unit fourstate bench mutants coverage)
+flow=(place vt-share check-floorplan signoff-early check-floorplan-bad place-checks-bad vt-share-bad)
 if [ $# -gt 0 ]; then
-    steps=("$@")
+    simulation=()
+    flow=("$@")
 fi
 
-passed=0
-failed=0
-failed_steps=()
+log_dir=build/ci
+mkdir -p "$log_dir"
+rm -f "$log_dir"/*.result "$log_dir"/simulation.log
 
-for step in "${steps[@]}"; do
-    echo "=== ci step: $step ($(date -u +%H:%M:%S))"
-    start=$(date +%s)
-    if make --no-print-directory "$step"; then
-        passed=$((passed + 1))
-        echo "=== ci step $step passed in $(( $(date +%s) - start )) s"
-    else
-        failed=$((failed + 1))
-        failed_steps+=("$step")
-        echo "=== ci step $step FAILED in $(( $(date +%s) - start )) s"
-    fi
-done
+# Steps of one group in order, each result written as a line "step passed|failed"
+run_group() {
+    local name=$1
+    shift
+    local step start
+    for step in "$@"; do
+        echo "=== ci step: $step ($(date -u +%H:%M:%S))"
+        start=$(date +%s)
+        if make --no-print-directory "$step"; then
+            echo "$step passed" >> "$log_dir/$name.result"
+            echo "=== ci step $step passed in $(( $(date +%s) - start )) s"
+        else
+            echo "$step failed" >> "$log_dir/$name.result"
+            echo "=== ci step $step FAILED in $(( $(date +%s) - start )) s"
+        fi
+    done
+}
 
+simulation_pid=
+if [ ${#simulation[@]} -gt 0 ]; then
+    run_group simulation "${simulation[@]}" > "$log_dir/simulation.log" 2>&1 &
+    simulation_pid=$!
+fi
+run_group flow "${flow[@]}"
+if [ -n "$simulation_pid" ]; then
+    wait "$simulation_pid"
+    echo "=== simulation group"
+    cat "$log_dir/simulation.log"
+fi
+
+# Every step must have left a result
+expected=$(( ${#simulation[@]} + ${#flow[@]} ))
+results=$(cat "$log_dir"/*.result 2>/dev/null)
+passed=$(grep -c " passed$" <<< "$results")
+failed_steps=$(grep " failed$" <<< "$results" | cut -d' ' -f1 | tr '\n' ' ')
+failed=$(( expected - passed ))
 if [ $failed -gt 0 ]; then
-    echo "failed steps: ${failed_steps[*]}"
+    echo "failed steps: ${failed_steps:-none reported, $failed results missing}"
 fi
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]
