@@ -98,10 +98,12 @@ random simulation instead of a proof.
 - RC correlation: the fitted table's WNS at global route lies 59.9 ps from
   the routed, extracted WNS, against 20 ps (`signoff/pending`,
   `runs/closure-3.rst`). Mean and 95th-percentile errors pass. Three
-  attempts missed; the cause on the worst path is a weak flop output whose
-  load the estimate puts 27% low. Next: bound the transition and load of
-  flop outputs in repair, fit again on an extraction with the kit's
-  resistances, and make a new clean run.
+  attempts missed. On the worst path, a weak flop drives a net whose load
+  the estimate puts 27% low: the net is no longer than its global route,
+  but three quarters of its capacitance is coupling to neighbouring wires,
+  which a per-layer table cannot follow. Next: bound the transition and
+  load of flop outputs in repair, fit again on an extraction with the
+  kit's resistances, and make a new clean run.
 - The global-route setup margin of 10 ps is 22 ps short for the same
   reason. The ECO repairs the rest.
 - The figures come from one build, whose ECO and sign-off steps ran twice
@@ -118,7 +120,9 @@ random simulation instead of a proof.
 - DRC ran on 66 of the 330 windows that sign-off draws, and LVS traces
   connectivity only, because the kit has no device deck. Figures that
   involve the SRAMs rest on typical-only views and are estimates.
-- CI took 30 minutes on 4 threads (1c4204c), against the aim of 20.
+- CI took 30 minutes on 4 threads with every step in one line (1c4204c).
+  With the simulation and flow groups side by side it took 19 minutes on 4
+  threads (1121aab, beside a sign-off run on 10), against the aim of 20.
 
 ## Layout of the repository
 
@@ -149,16 +153,18 @@ The test command, which CI runs:
 
     make ci
 
-It runs, in order: the model tests (`make model`), the AES unit benches
+It runs two groups of steps side by side, each in order. The simulation
+group runs the model tests (`make model`), the AES unit benches
 (`make unit`), the four-state simulation (`make fourstate`), the bench through
 sign-off (`make bench`, which is `signoff run --only lock,design,bench`), the
-mutants (`make mutants`), line and branch coverage (`make coverage`),
-synthesis to global placement with the placement checks in every mode
-(`make place`), the SLVT share (`make vt-share`), the floorplan and scan
-check (`make check-floorplan`), the early sign-off on the placed database
-(`make signoff-early`), and the three `*-bad` targets, which show the
+mutants (`make mutants`) and line and branch coverage (`make coverage`).
+The flow group runs synthesis to global placement with the placement checks
+in every mode (`make place`), the SLVT share (`make vt-share`), the floorplan
+and scan check (`make check-floorplan`), the early sign-off on the placed
+database (`make signoff-early`), and the three `*-bad` targets, which show the
 project's placement, floorplan and SLVT checks failing on a bad input. It
-ends with a line `ci: N passed, N failed`.
+ends with a line `ci: N passed, N failed`, and fails when a step leaves no
+result.
 
 Sign-off, outside CI because it takes hours:
 
@@ -188,5 +194,5 @@ in `build/handoff/` (listed in `doc/integration.rst`) and
 `make power-sources` for the bump feed points; `make image`,
 `make image-final` and `make density-map` for the pictures; and the `*-bad`
 targets, which show each of the project's own checks failing on a bad
-input (`scan-sim-bad`, `rc-correlation-bad` and `clock-arrivals-bad` need a
-routed database, `image-units-bad` a placed one).
+input (`scan-sim-bad`, `rc-correlation-bad`, `clock-arrivals-bad` and
+`path-reports-bad` need a routed database, `image-units-bad` a placed one).
