@@ -15,7 +15,7 @@ HANDOFF_SETUP_LISTS := dont_use.txt synth_dont_use.txt clock_buffers.txt hold_bu
 # by side, one thread each.
 HANDOFF_SESSION := openroad -no_init -threads 1 -exit
 HANDOFF_ENV = ODB=$(HANDOFF_ODB) WORK_DIR=$(HANDOFF_WORK) PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(PROJECT_DIR)
-HANDOFF_FIRST := handoff-readme handoff-pins handoff-scan handoff-ir handoff-setup \
+HANDOFF_FIRST := handoff-readme handoff-pins handoff-scan handoff-setup \
 	$(addprefix handoff-sdc-,$(HANDOFF_MODES))
 HANDOFF_SECOND := $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-model-$(mode)-$(corner))) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-timing-$(mode)-$(corner)))
@@ -43,10 +43,18 @@ RELEASE_DIR := handoff
 RELEASE_VIEWS := auriga_cep.lef auriga_cep_pins.rst \
 	$(foreach mode,func shift,$(foreach corner,slow typical fast,auriga_cep_$(mode)_$(corner).lib))
 
-.PHONY: handoff handoff-check handoff-commit-views handoff-readme handoff-pins handoff-scan \
+.PHONY: handoff handoff-views handoff-check handoff-commit-views handoff-readme handoff-pins handoff-scan \
 	handoff-ir handoff-setup
 
-handoff:
+# Every view. The drop and power come from the sign-off run of the same
+# database, so that run must have been made.
+handoff: handoff-views
+	$(MAKE) --no-print-directory handoff-ir
+	$(MAKE) --no-print-directory handoff-check
+
+# Views made from the routed database alone. Sign-off compares the released
+# ones with these, so they are built ahead of the sign-off run.
+handoff-views:
 	test -s $(HANDOFF_ODB) || { echo "handoff: $(HANDOFF_ODB) is missing"; exit 1; }
 	test -s $(HANDOFF_GDS) || { echo "handoff: $(HANDOFF_GDS) is missing"; exit 1; }
 	rm -rf $(HANDOFF_DIR)
@@ -61,7 +69,6 @@ handoff:
 			cat $(HANDOFF_DIR)/timing/summary_$${mode}_$${corner}.rpt; echo; \
 		done; \
 	done > $(HANDOFF_DIR)/timing/summary.rpt
-	$(MAKE) --no-print-directory handoff-check
 
 handoff-check:
 	missing=0; \

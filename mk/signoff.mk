@@ -3,8 +3,10 @@
 
 FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 SIGNOFF_ARGS ?= --record
-SIGNOFF_STEPS := signoff-run scan-sim fourstate vt-share-final check-floorplan rc-correlation \
-	clock-arrivals hold-loads path-reports image-units handoff
+# The views that sign-off compares with the released ones come first, and
+# the drop and power views after the run that makes them.
+SIGNOFF_STEPS := handoff-views signoff-run handoff-ir handoff-check scan-sim fourstate vt-share-final \
+	check-floorplan rc-correlation clock-arrivals hold-loads path-reports image-units
 
 .PHONY: signoff signoff-run vt-share-final power-sources image-final clock-arrivals clock-arrivals-bad hold-loads path-reports \
 	path-reports-bad

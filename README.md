@@ -171,17 +171,21 @@ Sign-off, outside CI because it takes hours:
     make signoff
 
 It builds the design from a clean checkout to GDS and through the ECO stage
-(`make eco`) and then runs, in order: `signoff run signoff/auriga_cep.toml`
+(`make eco`) and then runs, in order: the hand-off views that need only the
+routed database (`make handoff-views`), which sign-off compares with the
+released ones in `handoff/`, `signoff run signoff/auriga_cep.toml`
 in every mode (func, shift, capture) at the slow, typical and fast corners,
-recording its figures in `runs/signoff.csv` (`make signoff-run`), the scan
+recording its figures in `runs/signoff.csv` (`make signoff-run`), the drop
+and power views from that run (`make handoff-ir`), the check that every
+hand-off view is present (`make handoff-check`), the scan
 shift simulation through all eight chains (`make scan-sim`), the
 four-state simulation (`make fourstate`), the SLVT share of the routed
 design (`make vt-share-final`), the floorplan and scan check
 (`make check-floorplan`), the RC correlation (`make rc-correlation`), the
 register clock arrivals at each corner with the 60 ps skew aim at SS
 (`make clock-arrivals`), the hold buffers by load (`make hold-loads`), the
-worst paths with each net's fanout (`make path-reports`), the picture by
-unit (`make image-units`) and the hand-off views (`make handoff`). It ends
+worst paths with each net's fanout (`make path-reports`) and the picture by
+unit (`make image-units`). It ends
 with a line `signoff steps: N passed, N failed`. Only `SIGNOFF PASS` from
 the command signs the design off.
 
