@@ -37,7 +37,7 @@ uncertainty on both clocks. Scan shift runs both clocks at 100 MHz.
 
 The chip balances its clocks against the block's insertion delay, the mean
 arrival at the block's registers from its clock pin. The table gives it
-per corner with the extracted parasitics of run closure-3
+per corner with the extracted parasitics of run release-1
 (``clock_arrivals.tcl``), with the spread of the registers' arrivals and
 the SRAM clocks, which arrive early on purpose.
 
@@ -129,7 +129,7 @@ edges and on M5 on the south edge. Inside the block M2 to M7
 carry signals and M8 and M9 carry power, so the chip cannot route over the
 block. Every pin with its side, layer and position is listed in the pin
 table below, which ``make handoff`` writes from the routed database
-(run closure-3). The abstract LEF gives the same pins with their shapes.
+(run release-1). The abstract LEF gives the same pins with their shapes.
 
 .. include:: ../handoff/auriga_cep_pins.rst
 
@@ -216,12 +216,12 @@ two 64x256 key SRAMs                           2 x 3 mW                      spe
                                                                              limits
 two 128x64 FIFO register files                 2 x 2 mW                      specification's
                                                                              limits
-whole block, typical corner, workload          79.5 mW                       closure-3
-of which the eight macros                      56.1 mW (estimate)            closure-3
-of which standard cells                        23.4 mW, clock tree 7.9 mW    closure-3
-leakage, typical corner                        1.10 mW                       closure-3
-worst static drop, VDD                         2.24% (15.7 mV)               closure-3
-worst static drop, VSS                         1.73% (12.1 mV)               closure-3
+whole block, typical corner, workload          79.5 mW                       release-1
+of which the eight macros                      56.1 mW (estimate)            release-1
+of which standard cells                        23.4 mW, clock tree 7.9 mW    release-1
+leakage, typical corner                        1.10 mW                       release-1
+worst static drop, VDD                         2.24% (15.7 mV)               release-1
+worst static drop, VSS                         1.73% (12.1 mV)               release-1
 =============================================  ============================  ===================
 
 Sign-off measured the whole block at 1.1 GHz with the activity of the
@@ -278,7 +278,7 @@ Open items
 ----------
 
 - The block is not signed off by the project's own rule: sign-off passes
-  (closure-3), but the per-layer RC table that placement and global
+  (release-1), but the per-layer RC table that placement and global
   routing use misses its correlation figure, 59.9 ps between the estimated
   and the extracted WNS against 20 ps. The routed block is timed on its
   own extraction, so the figures above are not affected.
@@ -290,6 +290,7 @@ Open items
 - Eight blocks at N = 1 carry 80.5 Gb/s, half of the DPU's 160 Gb/s. N = 2
   needs a larger outline and a new run.
 - The SRAM timing and power rest on typical-only views and are estimates.
-- The Liberty models and LEF in ``handoff/`` come from closure-3.
-  ``signoff run --release`` on commit faaf388 gives SIGNOFF PASS, with
-  each committed view equal to a fresh build.
+- The Liberty models and LEF in ``handoff/`` were written in closure-3
+  and rebuilt byte for byte by the clean run release-1.
+  ``signoff run --release`` on the release commit 52fc501 gives SIGNOFF
+  PASS, with each committed view equal to the fresh build.

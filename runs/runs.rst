@@ -241,3 +241,23 @@ includes taps and tie cells.
      - 0
      - 7,296 (sign-off cell area)
      - closure-3.rst
+   * - release-1
+     - 2f67668, sign-off steps again at 52fc501
+     - clean ``make signoff``: sign-off failed only the rebuilt check (views built after it); after the step-order fix SIGNOFF PASS, RC correlation misses its WNS figure
+     - +4.2 (sign-off, extracted)
+     - 0
+     - +9.7 ps at FF, 1,389 buffers
+     - 0
+     - 0
+     - 7,296 (sign-off cell area)
+     - release-1.rst
+   * - release-1 release
+     - 52fc501
+     - ``signoff run --release`` on release-1's build: SIGNOFF PASS, 30 checks, rebuilt views equal
+     - +4.2 (sign-off, extracted)
+     - 0
+     - +9.7 ps at FF
+     - 0
+     - 0
+     - 7,296 (sign-off cell area)
+     - release-1.rst
