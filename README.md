@@ -117,9 +117,6 @@ random simulation instead of a proof.
 - DRC ran on 66 of the 330 windows that sign-off draws, and LVS traces
   connectivity only, because the kit has no device deck. Figures that
   involve the SRAMs rest on typical-only views and are estimates.
-- CI took 30 minutes on 4 threads with every step in one line (1c4204c).
-  With the simulation and flow groups side by side it took 19 minutes on 4
-  threads (1121aab, beside a sign-off run on 10), against the aim of 20.
 
 ## Layout of the repository
 
@@ -161,7 +158,9 @@ and scan check (`make check-floorplan`), the early sign-off on the placed
 database (`make signoff-early`), and the three `*-bad` targets, which show the
 project's placement, floorplan and SLVT checks failing on a bad input. It
 ends with a line `ci: N passed, N failed`, and fails when a step leaves no
-result.
+result. On a clean clone of ef1af6c with an empty HOME and 8 threads it
+took 16.5 minutes (30 minutes on 4 threads with every step in one line at
+1c4204c), against the aim of 20.
 
 Sign-off, outside CI because it takes hours:
 
