@@ -10,7 +10,8 @@ signoff`` from a fresh checkout and an empty build folder. The commits
 between them order the sign-off steps so that the compared hand-off views
 exist before the sign-off run (the fault that run found), run CI in two
 groups and add a failing case for the path report. The commits after
-52fc501 record the run and change no RTL, script or constraint.
+52fc501 record the run and add the RC correlation probe (``make
+rc-probe``), and change no RTL, constraint or script of the flow.
 
 Contents
 --------
@@ -63,7 +64,9 @@ RC correlation, WNS figure      59.9 ps against 20 ps            weak flop outpu
                                 (release-1); 17.5 ps fitted on   coupling the per-layer table cannot
                                 closure-3 and scaled by 1.20,    follow; no single scale of the
                                 which fails the mean error       table meets all three figures
-                                (5.18%)
+                                (5.18%); 21.0 ps in a probe
+                                with four launch flops swapped
+                                to SDFHx2 (rc-probe-1)
 global-route setup margin       42.0 ps lost from global route   the same estimate error; the ECO
                                 to extraction against 10 ps      repairs the rest
                                 kept

@@ -9,7 +9,7 @@ MACRO_MODELS := $(wildcard tb/macros/*.v)
 PYTEST := PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider
 
 .PHONY: density-map ci model vectors unit fourstate bench mutants coverage early signoff-early signoff \
-	rc-fit rc-correlation rc-correlation-bad \
+	rc-fit rc-correlation rc-correlation-bad rc-probe \
 	scan-sim scan-sim-bad
 
 # Reference model against the published vectors, and the bench's vector files
@@ -133,6 +133,25 @@ rc-correlation:
 # The correlation must fail with every capacitance doubled. It reads the
 # extraction that rc-correlation wrote, to save a second one, and its report
 # must name the figures that failed.
+# Probe of the correlation's cause: the weak flops that launch the worst
+# extracted paths are made stronger in place, and the correlation runs again
+# on the same extraction. Its WNS figure may still fail; the target fails
+# only when a step cannot run.
+RC_PROBE_BAND ?= 60
+RC_PROBE_SIZE ?= 2
+rc-probe:
+	ODB=$(ROUTED_ODB) SPEF=$(RC_DIR)/rc_correlation.spef BAND=$(RC_PROBE_BAND) SIZE=$(RC_PROBE_SIZE) \
+		OUTPUT_ODB=$(RC_DIR)/rc_probe.odb PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(PROJECT_DIR) \
+		$(OPENROAD) flow/scripts/rc_probe.tcl > $(RC_DIR)/rc_probe_swap.log 2>&1 \
+		|| { tail -30 $(RC_DIR)/rc_probe_swap.log; exit 1; }
+	grep -A20 "^rc_probe:" $(RC_DIR)/rc_probe_swap.log
+	rm -f $(RC_DIR)/rc_probe.rpt
+	-ODB=$(RC_DIR)/rc_probe.odb RC_TCL=$(RC_TCL) EXTRACTED_SPEF=$(RC_DIR)/rc_correlation.spef \
+		REPORT=$(RC_DIR)/rc_probe.rpt PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(PROJECT_DIR) \
+		$(OPENROAD) flow/scripts/rc_correlation.tcl > $(RC_DIR)/rc_probe.log 2>&1
+	grep "^WNS estimated" $(RC_DIR)/rc_probe.rpt
+	grep -E "^(mean|95th)" $(RC_DIR)/rc_probe.rpt
+
 rc-correlation-bad:
 	rm -f $(RC_DIR)/rc_correlation_bad.rpt
 	if ODB=$(ROUTED_ODB) RC_TCL=tests/cases/rc_doubled_cap.tcl EXTRACTED_SPEF=$(RC_DIR)/rc_correlation.spef \

@@ -261,3 +261,13 @@ includes taps and tie cells.
      - 0
      - 7,296 (sign-off cell area)
      - release-1.rst
+   * - rc-probe-1
+     - 52fc501 (release-1's build)
+     - RC correlation probe: 4 launch flops swapped to SDFHx2 in place, no legalization or routing
+     - +7.3 (extracted, probe)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - rc-probe-1.rst

@@ -100,9 +100,11 @@ random simulation instead of a proof.
   attempts missed. On the worst path, a weak flop drives a net whose load
   the estimate puts 27% low: the net is no longer than its global route,
   but three quarters of its capacitance is coupling to neighbouring wires,
-  which a per-layer table cannot follow. Next: bound the transition and
-  load of flop outputs in repair, fit again on an extraction with the
-  kit's resistances, and make a new clean run.
+  which a per-layer table cannot follow. A probe that swaps the four weak
+  flops launching the worst extracted paths to SDFHx2, in place and
+  without routing, brings the figure to 21.0 ps (`runs/rc-probe-1.rst`).
+  Next: give the launch flops of near-critical paths a stronger drive in
+  the repair at global route, and make a new clean run.
 - The global-route setup margin of 10 ps is 22 ps short for the same
   reason. The ECO repairs the rest.
 - No uninterrupted `make signoff` of the release commit itself: run
@@ -190,7 +192,9 @@ Other targets: `make synth`, `make floorplan`, `make cts`, `make route`,
 in `build/handoff/` (listed in `doc/integration.rst`; it takes the drop and
 power from the last sign-off run) and
 `make handoff-commit-views` to copy the released ones into `handoff/`;
-`make rc-fit` to fit the per-layer RC table to OpenRCX;
+`make rc-fit` to fit the per-layer RC table to OpenRCX; `make rc-probe`
+to rerun the RC correlation with the weak launch flops of the worst paths
+swapped to a stronger size;
 `make outline` to measure the outline (run once, at RTL freeze);
 `make power-sources` for the bump feed points; `make image`,
 `make image-final` and `make density-map` for the pictures; and the `*-bad`
