@@ -37,7 +37,7 @@ uncertainty on both clocks. Scan shift runs both clocks at 100 MHz.
 
 The chip balances its clocks against the block's insertion delay, the mean
 arrival at the block's registers from its clock pin. The table gives it
-per corner with the extracted parasitics of run release-1
+per corner with the extracted parasitics of run release-2
 (``clock_arrivals.tcl``), with the spread of the registers' arrivals and
 the SRAM clocks, which arrive early on purpose.
 
@@ -129,7 +129,7 @@ edges and on M5 on the south edge. Inside the block M2 to M7
 carry signals and M8 and M9 carry power, so the chip cannot route over the
 block. Every pin with its side, layer and position is listed in the pin
 table below, which ``make handoff`` writes from the routed database
-(run release-1). The abstract LEF gives the same pins with their shapes.
+(run release-2). The abstract LEF gives the same pins with their shapes.
 
 .. include:: ../handoff/auriga_cep_pins.rst
 
@@ -216,12 +216,12 @@ two 64x256 key SRAMs                           2 x 3 mW                      spe
                                                                              limits
 two 128x64 FIFO register files                 2 x 2 mW                      specification's
                                                                              limits
-whole block, typical corner, workload          79.5 mW                       release-1
-of which the eight macros                      56.1 mW (estimate)            release-1
-of which standard cells                        23.4 mW, clock tree 7.9 mW    release-1
-leakage, typical corner                        1.10 mW                       release-1
-worst static drop, VDD                         2.24% (15.7 mV)               release-1
-worst static drop, VSS                         1.73% (12.1 mV)               release-1
+whole block, typical corner, workload          79.5 mW                       release-2
+of which the eight macros                      56.1 mW (estimate)            release-2
+of which standard cells                        23.4 mW, clock tree 7.9 mW    release-2
+leakage, typical corner                        1.10 mW                       release-2
+worst static drop, VDD                         2.24% (15.7 mV)               release-2
+worst static drop, VSS                         1.73% (12.1 mV)               release-2
 =============================================  ============================  ===================
 
 Sign-off measured the whole block at 1.1 GHz with the activity of the
@@ -278,10 +278,12 @@ Open items
 ----------
 
 - The block is not signed off by the project's own rule: sign-off passes
-  (release-1), but the per-layer RC table that placement and global
-  routing use misses its correlation figure, 59.9 ps between the estimated
-  and the extracted WNS against 20 ps. The routed block is timed on its
-  own extraction, so the figures above are not affected.
+  (release-2, the clean run of release 1.0), but the per-layer RC table
+  that placement and global routing use misses its correlation figure,
+  59.9 ps between the estimated and the extracted WNS against 20 ps. The
+  routed block is timed on its own extraction, so the figures above are
+  not affected. A flow change after the release passes it in a stage
+  restart (gr-flops-1, 2.1 ps) and has had no clean run.
 - Hold inside the block is +9.7 ps at FF. Flat timing in the parent reads
   it 4 to 6 ps worse, so about +4 ps is left there.
 - The register skew of core_clk is 57.9 ps at SS, and the latest
@@ -291,6 +293,6 @@ Open items
   needs a larger outline and a new run.
 - The SRAM timing and power rest on typical-only views and are estimates.
 - The Liberty models and LEF in ``handoff/`` were written in closure-3
-  and rebuilt byte for byte by the clean run release-1.
+  and rebuilt byte for byte by the clean runs release-1 and release-2.
   ``signoff run --release`` on the release commit 52fc501 gives SIGNOFF
-  PASS, with each committed view equal to the fresh build.
+  PASS on release-2, with each committed view equal to the fresh build.

@@ -38,3 +38,14 @@ So the weak launch flops explain 39 of the 60 ps. A repair at global
 route that gives the launch flops of near-critical paths a stronger drive
 is the next attempt, and it needs a new clean run to be judged, since the
 swaps here were not legalized or routed.
+
+Correction (from gr-flops-1)
+----------------------------
+
+The last paragraph but one is wrong about the 21.0 ps that is left. A
+timing of this probe's database with ``report_checks`` shows the worst
+extracted path, ``u_tweak.block_out[10]`` to ``u_tweak.key_words[234]``,
+at +7.3 ps extracted and +37.6 ps estimated, 30 ps apart; it starts at
+an SDFHx1 with 7 loads and a 187 ps edge, which the probe left because it
+took only the flop of the worst path into each endpoint. See
+``runs/gr-flops-1.rst``.

@@ -271,3 +271,33 @@ includes taps and tie cells.
      - n/r
      - n/r
      - rc-probe-1.rst
+   * - release-2
+     - 52fc501
+     - clean ``make signoff`` of the release commit in one go: SIGNOFF PASS (29), RC correlation misses its WNS figure; every figure equal to release-1
+     - +4.2 (sign-off, extracted)
+     - 0
+     - +9.7 ps at FF, 1,389 buffers
+     - 0
+     - 0
+     - 7,296 (sign-off cell area)
+     - release-2.rst
+   * - release-2 release
+     - 52fc501
+     - ``signoff run --release`` on release-2's build: SIGNOFF PASS, 30 checks, rebuilt views equal, record 18 of 18
+     - +4.2 (sign-off, extracted)
+     - 0
+     - +9.7 ps at FF
+     - 0
+     - 0
+     - 7,296 (sign-off cell area)
+     - release-2.rst
+   * - gr-flops-1
+     - 17886fc (release-1's clock-tree database)
+     - stage restart on 4 threads with 49 launch flops swapped to SDFHx2 before global routing: routed, RC correlation passes (2.1 ps)
+     - +14.5 (routed, extracted, before the ECO)
+     - 0
+     - 176 buffers at global route
+     - 0
+     - 0
+     - n/r
+     - gr-flops-1.rst

@@ -12,7 +12,8 @@ OpenROAD-flow-scripts with the hook scripts in `flow/`.
 
 ![routed layout by unit](runs/release-1-units.png)
 
-The picture is the routed block of run `release-1` (one round unit), with
+The picture is the routed block of run `release-1` (one round unit; the
+clean run `release-2` drew it again byte for byte), with
 its standard cells coloured by unit (`make image-units`). Blocks enter on
 the west edge into the ingress stage and realigner, which sit beside the
 tweak unit. The packer and the order queue and dispatcher fill the
@@ -24,23 +25,25 @@ netlist, so their unit is taken from the registers they connect to.
 
 ## Status
 
-Release 1.0 is commit 52fc501. `signoff run --release` on it gives
-**SIGNOFF PASS** (30 checks, the rebuilt hand-off views and the record
-among them) on the routed design of run `release-1`, in func, shift and
-capture at the slow, typical and fast corners. The project's own steps end
-`signoff steps: 12 passed, 1 failed`: the RC correlation still misses its
-WNS figure, so the design is **not signed off** by the project's rule,
+Release 1.0 is commit 52fc501. Run `release-2` built it with
+`make signoff` on 10 threads from a fresh clone and an empty build folder,
+in one go from synthesis to the last sign-off step (3 hours 27 minutes).
+`signoff run --release` on that build gives **SIGNOFF PASS** (30
+checks, the rebuilt hand-off views and the record among them), in func,
+shift and capture at the slow, typical and fast corners. The project's own
+steps end `signoff steps: 12 passed, 1 failed`: the RC correlation misses
+its WNS figure, so release 1.0 is **not signed off** by the project's rule,
 which asks for the command's pass and every own script. That item stands
-in `signoff/pending`.
+in `signoff/pending`. Every figure of release-2 equals the earlier clean
+run `release-1` of 2f67668 (`runs/release-2.rst`).
 
-Run `release-1` built the block with `make signoff` on 10 threads from a
-fresh checkout of commit 2f67668 and an empty build folder, through
-routing, the ECO and the GDS in one go (2 hours 40 minutes). Its sign-off
-run then failed the rebuilt check only, because `make signoff` built the
-hand-off views after the sign-off command. Commit 52fc501 builds them
-first, and the sign-off steps ran again in the same build from that
-commit. Every figure of the run equals the earlier clean run `closure-3`,
-and the released views were rebuilt byte for byte (`runs/release-1.rst`).
+Main after the release carries one flow change that is not in release
+1.0: before global routing, the weak scan flops that launch near-critical
+paths with a slow edge get a stronger drive. A stage restart with it
+(`runs/gr-flops-1.rst`, 4 threads, not a clean run) passes the RC
+correlation: 2.1 ps apart, with +14.5 ps extracted setup slack before
+the ECO. A clean `make signoff` of a commit with the change has not been
+run.
 
 RTL freeze is declared at commit f5327c2, the last change to `rtl/`. The
 outline was frozen at RTL freeze and is drawn with a 3:2 die around the
@@ -48,29 +51,29 @@ frozen core area (`make outline`, `flow/outline.mk`): die
 219.078 x 146.070 µm (32,000.7 µm²), core 210.438 x 137.430 µm at 56.35%
 utilization.
 
-Figures come from `release-1`, except where another run is named. Figures that involve the SRAMs rest on
+Figures come from `release-2`, the clean run of release 1.0, except where another run is named. Figures that involve the SRAMs rest on
 their typical-only Liberty views and are estimates.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core_clk 909 ps at SS, 5% OCV, 25 ps setup uncertainty | setup slack +4.2 ps in func and capture, +733.9 ps in shift, extracted | `release-1` |
-| fab_clk 1.0 ns | included in the same figures | `release-1` |
-| hold at SS and FF, 8 ps uncertainty | hold slack +9.7 ps at FF (+31.7 ps at SS), against the aim of +8 ps at FF for flat timing in the parent | `release-1` |
-| scan shift at 100 MHz | shift mode timed at 10 ns, +733.9 ps; every chain shifts patterns in simulation on the routed netlist (`make scan-sim`, 7 x 1,090 and 1 x 511 flops) | `release-1` |
-| one granule every 14/N core cycles | 14.0 cycles with N = 1 | `release-1` (bench) |
-| latency at most 34 cycles, staging read to FIFO write | 33 cycles, asserted for every granule in every bench run | `release-1` (bench) |
-| coverage: 90% of lines and branches | 100% of lines, 99.6% of branches | `release-1` |
-| about 50,000 placed instances | 51,680 placed cells with repair and the clock tree, 44,592 logic cells | `release-1` |
-| outline 3:2 at 56% utilization at RTL freeze, die area at most 32,100 µm² | die 219.078 x 146.070 µm (1.4998:1, 32,000.7 µm²), core 210.438 x 137.430 µm at 56.35% from the placed scan netlist; 57.9% after the tree and repair | `make outline`, `release-1` |
-| SLVT at most 25% of cells | 0.5% (250 of 51,546) | `release-1` |
-| static IR drop at most 3% per rail | VDD 2.24% (15.7 mV), VSS 1.73% (12.1 mV), fed from bumps on 50 µm lattices | `release-1` |
-| signals on M2 to M7, M8 and M9 power only | no signal wire above M7 | `release-1` |
-| DRC and LVS | 0 violations in the rules that stock blocks keep (42,366 markers in 18 rules that stock blocks break too are not judged), on the 66 of 330 windows that sign-off draws; LVS by connectivity, since the kit has no device deck | `release-1` |
-| RC fit: 5% mean, 10% for 95% of the 1,000 worst paths | 1.90% mean, 3.44% at the 95th percentile, extracted with the kit's resistances | `release-1` |
-| routed, extracted WNS within 20 ps of global route | 59.9 ps apart (miss, in `signoff/pending`) | `release-1` |
-| register skew of core_clk at SS, aim 60 ps | 57.9 ps (core_clk), 16.9 ps (fab_clk), own script on the extracted design | `release-1` |
-| hold buffers, aim fewer than 1,500 | 1,389: 980 after the tree, 219 at global route, 190 in the ECO | `release-1` |
-| power (no target) | 79.5 mW at 1.1 GHz with the workload's activity, of which SRAMs 56.1 mW (estimate) | `release-1` |
+| core_clk 909 ps at SS, 5% OCV, 25 ps setup uncertainty | setup slack +4.2 ps in func and capture, +733.9 ps in shift, extracted | `release-2` |
+| fab_clk 1.0 ns | included in the same figures | `release-2` |
+| hold at SS and FF, 8 ps uncertainty | hold slack +9.7 ps at FF (+31.7 ps at SS), against the aim of +8 ps at FF for flat timing in the parent | `release-2` |
+| scan shift at 100 MHz | shift mode timed at 10 ns, +733.9 ps; every chain shifts patterns in simulation on the routed netlist (`make scan-sim`, 7 x 1,090 and 1 x 511 flops) | `release-2` |
+| one granule every 14/N core cycles | 14.0 cycles with N = 1 | `release-2` (bench) |
+| latency at most 34 cycles, staging read to FIFO write | 33 cycles, asserted for every granule in every bench run | `release-2` (bench) |
+| coverage: 90% of lines and branches | 100% of lines, 99.6% of branches | `release-2` |
+| about 50,000 placed instances | 51,680 placed cells with repair and the clock tree, 44,592 logic cells | `release-2` |
+| outline 3:2 at 56% utilization at RTL freeze, die area at most 32,100 µm² | die 219.078 x 146.070 µm (1.4998:1, 32,000.7 µm²), core 210.438 x 137.430 µm at 56.35% from the placed scan netlist; 57.9% after the tree and repair | `make outline`, `release-2` |
+| SLVT at most 25% of cells | 0.5% (250 of 51,546) | `release-2` |
+| static IR drop at most 3% per rail | VDD 2.24% (15.7 mV), VSS 1.73% (12.1 mV), fed from bumps on 50 µm lattices | `release-2` |
+| signals on M2 to M7, M8 and M9 power only | no signal wire above M7 | `release-2` |
+| DRC and LVS | 0 violations in the rules that stock blocks keep (42,366 markers in 18 rules that stock blocks break too are not judged), on the 66 of 330 windows that sign-off draws; LVS by connectivity, since the kit has no device deck | `release-2` |
+| RC fit: 5% mean, 10% for 95% of the 1,000 worst paths | 1.90% mean, 3.44% at the 95th percentile, extracted with the kit's resistances | `release-2` |
+| routed, extracted WNS within 20 ps of global route | 59.9 ps apart (miss, in `signoff/pending`) | `release-2` |
+| register skew of core_clk at SS, aim 60 ps | 57.9 ps (core_clk), 16.9 ps (fab_clk), own script on the extracted design | `release-2` |
+| hold buffers, aim fewer than 1,500 | 1,389: 980 after the tree, 219 at global route, 190 in the ECO | `release-2` |
+| power (no target) | 79.5 mW at 1.1 GHz with the workload's activity, of which SRAMs 56.1 mW (estimate) | `release-2` |
 
 The runs are described in `runs/`, and `runs/runs.rst` has the table of
 all of them.
@@ -94,22 +97,20 @@ random simulation instead of a proof.
 
 ### Open
 
-- RC correlation: the fitted table's WNS at global route lies 59.9 ps from
-  the routed, extracted WNS, against 20 ps (`signoff/pending`,
-  `runs/closure-3.rst`). Mean and 95th-percentile errors pass. Three
-  attempts missed. On the worst path, a weak flop drives a net whose load
-  the estimate puts 27% low: the net is no longer than its global route,
-  but three quarters of its capacitance is coupling to neighbouring wires,
-  which a per-layer table cannot follow. A probe that swaps the four weak
-  flops launching the worst extracted paths to SDFHx2, in place and
-  without routing, brings the figure to 21.0 ps (`runs/rc-probe-1.rst`).
-  Next: give the launch flops of near-critical paths a stronger drive in
-  the repair at global route, and make a new clean run.
-- The global-route setup margin of 10 ps is 22 ps short for the same
-  reason. The ECO repairs the rest.
-- No uninterrupted `make signoff` of the release commit itself: run
-  `release-1` built 2f67668 in one go up to the sign-off steps, which ran
-  again from 52fc501 in the same build after the step-order fix.
+- RC correlation in release 1.0: the fitted table's WNS at global route
+  lies 59.9 ps from the routed, extracted WNS, against 20 ps
+  (`signoff/pending`, `runs/release-2.rst`). Mean and 95th-percentile
+  errors pass. On the worst path, a weak flop drives a net whose load the
+  estimate puts 27% low: the net is no longer than its global route, but
+  three quarters of its capacitance is coupling to neighbouring wires,
+  which a per-layer table cannot follow. Main now gives such flops SDFHx2
+  before global routing; the stage restart `gr-flops-1` with it gives
+  2.1 ps, mean 2.32%, 95th percentile 3.92% (`runs/gr-flops-1.rst`). It
+  ran on 4 threads from release-1's clock-tree database, so the item stays
+  open until a clean `make signoff` of a commit with the change passes it.
+- The global-route setup margin of 10 ps is 22 ps short in release 1.0 for
+  the same reason, and the ECO repairs the rest. In `gr-flops-1` the
+  routed, extracted WNS before the ECO is +14.5 ps.
 - Register skew of core_clk at SS is 57.9 ps, 2.1 ps inside the aim. Its
   late end is one subtree whose H-tree branch points were moved to macro
   edges. An own trunk in the channels was not built.
