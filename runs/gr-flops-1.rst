@@ -71,10 +71,36 @@ So the routed design meets setup at SS before the ECO (+14.5 ps
 extracted, against -31.6 ps), and the correlation passes all three
 figures.
 
-The finish, the ECO and the sign-off steps were then started on this
-build (``make signoff NUM_CORES=8`` in the probe's checkout, with the
-results before it marked up to date). They had not ended when this record
-was written.
+The finish, the ECO and the sign-off steps then ran on this build
+(``make signoff NUM_CORES=8`` in the probe's checkout, with the results
+before it marked up to date, from 00:41 UTC). The ECO's report, with
+release-2's beside it::
+
+    gr-flops-1  before: 26 slew and 0 capacitance violations, setup WNS -4.0 ps, hold WNS -2.8 ps
+                nets rerouted: 527, detailed route violations: 0
+                after: 0 slew and 0 capacitance violations, setup WNS 14.3 ps, hold WNS 11.5 ps
+    release-2   before: 36 slew and 0 capacitance violations, setup WNS -31.6 ps, hold WNS -0.3 ps
+                nets rerouted: 484, detailed route violations: 0
+                after: 0 slew and 0 capacitance violations, setup WNS 4.2 ps, hold WNS 9.5 ps
+
+The ECO works with the flow's SDC, so its "before" differs from the
+correlation's func figure. It added 216 hold buffers (release-2: 190), so
+the design holds 1,372 in all against 1,389.
+
+The hand-off timing summary of this build (``make handoff-views``, own
+script on the extracted design) gives setup +14.3 ps in func and capture
+at SS (release-2: +4.2 ps), +734.2 ps in shift, +170.5 ps at TT, and hold
++10.2 ps at FF (release-2: +9.7 ps).
+
+The sign-off command, run by ``make signoff-run`` from 02:05 UTC, had
+passed every check it had finished by 02:41 (slack 60 of 60, ir, drc,
+electrical, routing, gatesim among them) except ``rebuilt``, which fails
+as it must for a changed flow: the Liberty models differ from release
+1.0's committed ones (745 entries of the func model at SS, for example),
+while the LEF and the pin table are equal. A release with this change commits the
+new models. The mutation, RTL and fault checks of that run and the
+project's later steps had not ended when this record was written, and
+their results are not recorded here.
 
 A correction to rc-probe-1
 --------------------------
