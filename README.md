@@ -42,8 +42,9 @@ Main after the release carries one flow change that is not in release
 paths with a slow edge get a stronger drive. A stage restart with it
 (`runs/gr-flops-1.rst`, 4 threads, not a clean run) passes the RC
 correlation: 2.1 ps apart, with +14.5 ps extracted setup slack before
-the ECO. A clean `make signoff` of a commit with the change has not been
-run.
+the ECO and +14.3 ps setup, +11.5 ps hold after it (release-2: +4.2 ps
+and +9.5 ps). A clean `make signoff` of a commit with the change has not
+been run.
 
 RTL freeze is declared at commit f5327c2, the last change to `rtl/`. The
 outline was frozen at RTL freeze and is drawn with a 3:2 die around the
