@@ -92,15 +92,19 @@ script on the extracted design) gives setup +14.3 ps in func and capture
 at SS (release-2: +4.2 ps), +734.2 ps in shift, +170.5 ps at TT, and hold
 +10.2 ps at FF (release-2: +9.7 ps).
 
-The sign-off command, run by ``make signoff-run`` from 02:05 UTC, had
-passed every check it had finished by 02:41 (slack 60 of 60, ir, drc,
-electrical, routing, gatesim among them) except ``rebuilt``, which fails
-as it must for a changed flow: the Liberty models differ from release
+The sign-off command, run by ``make signoff-run`` from 02:05 to 02:45
+UTC, ended::
+
+    SIGNOFF FAIL auriga_cep (not signed off): 28 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, record
+
+Every check passed (slack 60 of 60, ir, drc, electrical, routing, gatesim,
+mutants and rtl among them) except ``rebuilt``, which fails as it must for
+a changed flow: the Liberty models differ from release
 1.0's committed ones (745 entries of the func model at SS, for example),
 while the LEF and the pin table are equal. A release with this change commits the
-new models. The mutation, RTL and fault checks of that run and the
-project's later steps had not ended when this record was written, and
-their results are not recorded here.
+new models. The project's steps after the sign-off run (scan simulation
+onwards) had not ended when this record was written, and their results
+are not recorded here.
 
 A correction to rc-probe-1
 --------------------------
