@@ -63,6 +63,9 @@ final: route
 
 # ECO on the routed database, written as the flow variant eco, then its GDS
 # Each pass extracts its input, repairs and reroutes the nets it touched.
+# Pass 0 is the clock pass: it balances the clock gate branches again on
+# the extraction (eco_clock.tcl) and repairs nothing else, so that the
+# timing passes after it see the final clock.
 # Rerouting moves the wires of those nets, so a pass can leave a few new
 # misses (release-3: 3 slew misses and -0.6 ps of setup after the first).
 # Another pass then starts from the last one's database, up to ECO_PASSES.
@@ -82,12 +85,12 @@ eco: final
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	rm -f $(ECO_REPORTS)/eco.rpt
 	input=$(RESULTS)/6_final.odb; clean=0; \
-	for pass in $$(seq 1 $(ECO_PASSES)); do \
+	for pass in $$(seq 0 $(ECO_PASSES)); do \
 		ODB=$$input SPEF=$(ECO_RESULTS)/6_routed_$$pass.spef PLATFORM_DIR=$(PLATFORM_DIR) \
 			$(OPENROAD) flow/scripts/extract.tcl > $(ECO_LOGS)/extract_$$pass.log 2>&1 \
 			|| { tail -30 $(ECO_LOGS)/extract_$$pass.log; exit 1; }; \
 		ODB=$$input SPEF=$(ECO_RESULTS)/6_routed_$$pass.spef OUTPUT_ODB=$(ECO_RESULTS)/6_eco_$$pass.odb \
-			REPORT=$(ECO_REPORTS)/eco_$$pass.rpt $(ECO_ENV) \
+			REPORT=$(ECO_REPORTS)/eco_$$pass.rpt CLOCK_ECO=$$([ $$pass = 0 ] && echo 1 || echo 0) $(ECO_ENV) \
 			$(OPENROAD) flow/scripts/eco.tcl > $(ECO_LOGS)/eco_$$pass.log 2>&1 \
 			|| { tail -30 $(ECO_LOGS)/eco_$$pass.log; exit 1; }; \
 		{ echo "pass $$pass"; cat $(ECO_REPORTS)/eco_$$pass.rpt; } | tee -a $(ECO_REPORTS)/eco.rpt; \
