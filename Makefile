@@ -64,8 +64,9 @@ final: route
 # ECO on the routed database, written as the flow variant eco, then its GDS
 # Each pass extracts its input, repairs and reroutes the nets it touched.
 # Pass 0 is the clock pass: it balances the clock gate branches again on
-# the extraction (eco_clock.tcl) and repairs nothing else, so that the
-# timing passes after it see the final clock.
+# the extraction by swapping clock buffers to SLVT (eco_clock.tcl), routes
+# nothing and repairs nothing else, so that the timing passes after it see
+# the final clock.
 # Rerouting moves the wires of those nets, so a pass can leave a few new
 # misses (release-3: 3 slew misses and -0.6 ps of setup after the first).
 # Another pass then starts from the last one's database, up to ECO_PASSES.

@@ -59,24 +59,21 @@ set ::report_lines {}
 report_state "before"
 
 # Clock pass (CLOCK_ECO=1, the first pass): the clock gate branches are
-# balanced again on this extraction (eco_clock.tcl) and nothing else is
-# repaired, so that the timing passes after it see the final clock. With
-# no buffer to take out, the database goes on unchanged.
-set clock_pass [expr { [info exists ::env(CLOCK_ECO)] && $::env(CLOCK_ECO) }]
-set ::clock_eco_nets {}
-if { $clock_pass } {
+# balanced again on this extraction (eco_clock.tcl) by swapping clock
+# buffers to their SLVT variants, and nothing else is repaired, so that the
+# timing passes after it see the final clock. The swapped cells keep their
+# pins and outline, so no wire moves: the database is written without
+# routing, and the extraction it was timed with stays valid.
+if { [info exists ::env(CLOCK_ECO)] && $::env(CLOCK_ECO) } {
   source $::env(FLOW_DIR)/scripts/eco_clock.tcl
-  if { [llength $::clock_eco_removals] == 0 } {
-    lappend ::report_lines "clock buffers removed: 0, clock nets to reroute: 0"
-    source $platform/setRC.tcl
-    write_db $::env(OUTPUT_ODB)
-    file copy -force $::env(SPEF) [file rootname $::env(OUTPUT_ODB)].spef
-    report_state "after"
-    set out [open $::env(REPORT) w]
-    puts $out [join $::report_lines "\n"]
-    close $out
-    exit 0
-  }
+  source $platform/setRC.tcl
+  write_db $::env(OUTPUT_ODB)
+  file copy -force $::env(SPEF) [file rootname $::env(OUTPUT_ODB)].spef
+  report_state "after"
+  set out [open $::env(REPORT) w]
+  puts $out [join $::report_lines "\n"]
+  close $out
+  exit 0
 }
 
 # Cells as they stand
@@ -95,17 +92,13 @@ set ::env(MIN_CLK_ROUTING_LAYER) M4
 source $platform/fastroute.tcl
 remove_fillers
 global_route -start_incremental
-if { $clock_pass } {
-  clock_eco_apply
-} else {
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0
 
-  # A parent that times the block flat reads hold inside it 4 to 6 ps
-  # worse than the block alone, so hold is repaired to 12 ps here.
-  repair_timing -hold -hold_margin 12
-  detailed_placement -max_displacement {80 60}
-}
+# A parent that times the block flat reads hold inside it 4 to 6 ps worse
+# than the block alone, so hold is repaired to 12 ps here.
+repair_timing -hold -hold_margin 12
+detailed_placement -max_displacement {80 60}
 check_placement
 
 # Nets whose pins were added, moved or resized lose their wires
@@ -125,8 +118,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The nets that took the loads of removed clock buffers
-lappend touched {*}$::clock_eco_nets
 set touched [lsort -unique $touched]
 foreach net $touched {
   set wire [$net getWire]

@@ -1,28 +1,33 @@
 # Clock gate branches balanced again on the extracted wires (from eco.tcl,
-# first pass, before the repair)
+# the clock pass)
 #
 # balance_gates.tcl lifts early gated branches after the tree with a buffer
 # ahead of the gate, judged on placement parasitics at SS. Routed and
 # extracted, the gated branches move up to about 25 ps later than that,
 # against about 3 ps for the ungated registers (release-4:
 # u_tweak.u_gate_key 364 to 382 ps against 313 to 369 ps for the ungated
-# registers), and they set the register spread. Here the buffers ahead of
-# the gates (balance_gates.tcl's gate_delay_* and the builder's delaybuf_*)
-# that feed no ungated register are taken out again on the extraction, the
-# one above the latest register first, as long as the branch's mean stays
-# within half a step of the ungated mean. Their loads go back on the net
-# that fed them.
+# registers), and they set the register spread.
 #
-# Sourcing this file chooses the buffers (::clock_eco_removals) on the
-# session's extracted parasitics; clock_eco_apply takes them out and leaves
-# the nets to reroute in ::clock_eco_nets. Needs ::report_lines and $block.
-# Probe tree-2 did the same on release-4's routed database in a session of
-# its own: 16 buffers out, 8 nets rerouted, spread 69.2 to 54.4 ps at SS.
+# Here the clock buffers that feed gated registers only (the buffers ahead
+# of a gate and those below it) become their SLVT variant, whose pins and
+# outline are those of the LVT cell, so no wire moves and no net is
+# routed again. A first try took the buffers ahead of the gates out
+# instead (probe tree-2: spread 69.2 to 54.4 ps at SS), but the detailed
+# router then stopped in run release-5 with DRT-1231 (a scan flop's pin
+# without access point) while rerouting the eight clock nets.
+#
+# Greedy, on the session's extracted parasitics: the branch (registers
+# behind one gate) whose mean lies furthest after its clock's ungated mean
+# is taken first; its buffer that feeds the most of its registers and
+# nothing outside late branches is swapped, the design is timed again, and
+# the swap is undone if any branch below it falls more than half a band
+# before the ungated mean. This repeats until no branch lies more than half
+# a band late or no buffer is left to swap. The slowest corner loaded sets
+# the arrivals.
+#
+# Needs ::report_lines and $block; sets ::clock_eco_swaps.
 
-set clock_eco_step 20.0
-# Removing a buffer takes its cell delay off every register below it, less
-# about this much for the longer wire that its driver then sees
-set clock_eco_wire_loss 5.0
+set clock_eco_band 10.0
 
 # Gate that a register clock pin sits behind ("" for none)
 proc clock_eco_gate { iterm } {
@@ -83,16 +88,26 @@ proc clock_eco_mean { values } {
   return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
 }
 
+# Arrival at every register clock pin (not the SRAMs), its clock and gate
+proc clock_eco_arrivals {} {
+  set ::clock_eco_arrival [dict create]
+  foreach clock {core_clk fab_clk} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        continue
+      }
+      dict set ::clock_eco_arrival [[$iterm getInst] getName]/CLK [get_property $pin arrival_max_rise]
+    }
+  }
+}
+
 proc clock_eco_spread { label } {
+  clock_eco_arrivals
   foreach clock {core_clk fab_clk} {
     set all {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-      if { ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
-        lappend all [get_property $pin arrival_max_rise]
-      }
-    }
-    if { [llength $all] == 0 } {
-      error "eco_clock: no register clock pins of $clock"
+    foreach register [dict get $::clock_eco_members $clock] {
+      lappend all [dict get $::clock_eco_arrival $register]
     }
     set low [tcl::mathfunc::min {*}$all]
     set high [tcl::mathfunc::max {*}$all]
@@ -103,134 +118,147 @@ proc clock_eco_spread { label } {
   }
 }
 
-clock_eco_spread "before"
+# Lateness of each branch against its clock's ungated mean
+proc clock_eco_lateness {} {
+  set lateness [dict create]
+  dict for {gate registers} $::clock_eco_branches {
+    set clock [dict get $::clock_eco_branch_clock $gate]
+    set values [lmap register $registers { dict get $::clock_eco_arrival $register }]
+    set ungated [lmap register [dict get $::clock_eco_ungated $clock] { dict get $::clock_eco_arrival $register }]
+    dict set lateness $gate [expr { [clock_eco_mean $values] - [clock_eco_mean $ungated] }]
+  }
+  return $lateness
+}
 
-# Arrivals at the slowest corner loaded (the latest of all corners), the
-# ungated mean per clock
-set clock_eco_arrival [dict create]
-set clock_eco_ungated [dict create]
-set clock_eco_clock [dict create]
-set clock_eco_target [dict create]
+# Registers by clock, gated branches and ungated registers
+set ::clock_eco_members [dict create]
+set ::clock_eco_branches [dict create]
+set ::clock_eco_branch_clock [dict create]
+set ::clock_eco_ungated [dict create]
+set register_gate [dict create]
 foreach clock {core_clk fab_clk} {
-  set values {}
+  dict set ::clock_eco_members $clock {}
+  dict set ::clock_eco_ungated $clock {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if { [[[$iterm getInst] getMaster] isBlock] } {
       continue
     }
-    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    dict set clock_eco_arrival $name [get_property $pin arrival_max_rise]
-    dict set clock_eco_clock $name $clock
-    if { [clock_eco_gate $iterm] eq "" } {
-      dict set clock_eco_ungated $name 1
-      lappend values [dict get $clock_eco_arrival $name]
+    set name [[$iterm getInst] getName]/CLK
+    dict lappend ::clock_eco_members $clock $name
+    set gate [clock_eco_gate $iterm]
+    dict set register_gate $name $gate
+    if { $gate eq "" } {
+      dict lappend ::clock_eco_ungated $clock $name
+    } else {
+      dict lappend ::clock_eco_branches $gate $name
+      dict set ::clock_eco_branch_clock $gate $clock
     }
   }
-  if { [llength $values] == 0 } {
+  if { [llength [dict get $::clock_eco_ungated $clock]] == 0 } {
     error "eco_clock: no ungated register of $clock"
   }
-  dict set clock_eco_target $clock [clock_eco_mean $values]
 }
 
-# Candidates: buffers ahead of gates that feed gated registers only
-set clock_eco_candidates {}
+clock_eco_spread "before"
+
+# Candidates: LVT and RVT clock buffers whose registers are all gated,
+# with the gates they serve
+set candidates {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![string match gate_delay_* $name] && ![string match delaybuf_* $name] } {
+  if { ![regexp {^(BUFx\w+)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> cell vt] } {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if { $output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK" } {
     continue
   }
   set registers [clock_eco_registers_below $inst]
   if { [llength $registers] == 0 } {
     continue
   }
-  set free 0
+  set gates {}
   foreach register $registers {
-    if { [dict exists $clock_eco_ungated $register] || ![dict exists $clock_eco_arrival $register] } {
-      set free 1
+    if { ![dict exists $register_gate $register] || [dict get $register_gate $register] eq "" } {
+      set gates {}
+      break
+    }
+    dict set gates [dict get $register_gate $register] 1
+  }
+  if { [dict size $gates] == 0 } {
+    continue
+  }
+  set slvt [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
+  if { $slvt eq "NULL" } {
+    continue
+  }
+  lappend candidates [list $inst [dict keys $gates] [llength $registers] $slvt]
+}
+
+# Greedy swaps
+set ::clock_eco_swaps {}
+set tried {}
+clock_eco_arrivals
+while { 1 } {
+  set lateness [clock_eco_lateness]
+  set late {}
+  dict for {gate value} $lateness {
+    if { $value > $clock_eco_band / 2.0 } {
+      lappend late [list $gate $value]
+    }
+  }
+  if { [llength $late] == 0 } {
+    break
+  }
+  set choice ""
+  foreach entry [lsort -real -decreasing -index 1 $late] {
+    set gate [lindex $entry 0]
+    foreach candidate $candidates {
+      lassign $candidate inst gates count slvt
+      if { [lsearch -exact $tried $inst] >= 0 || [lsearch -exact $gates $gate] < 0 } {
+        continue
+      }
+      set all_late 1
+      foreach other $gates {
+        if { [dict get $lateness $other] <= $clock_eco_band / 2.0 } {
+          set all_late 0
+        }
+      }
+      if { $all_late && ($choice eq "" || $count > [lindex $choice 2]) } {
+        set choice $candidate
+      }
+    }
+    if { $choice ne "" } {
       break
     }
   }
-  if { $free } {
-    continue
-  }
-  set delay [expr { [get_property [get_pins $name/Y] arrival_max_rise] \
-    - [get_property [get_pins $name/A] arrival_max_rise] }]
-  lappend clock_eco_candidates [list $inst $registers $delay \
-    [dict get $clock_eco_clock [lindex $registers 0]]]
-}
-
-# The buffer above the latest register goes first, as long as its branch's
-# mean stays within half a step of the ungated mean
-set ::clock_eco_removals {}
-while { 1 } {
-  set best ""
-  foreach candidate $clock_eco_candidates {
-    lassign $candidate inst registers delay clock
-    if { [lsearch -exact $::clock_eco_removals $inst] >= 0 } {
-      continue
-    }
-    set values [lmap register $registers { dict get $clock_eco_arrival $register }]
-    set late [expr { [clock_eco_mean $values] - [dict get $clock_eco_target $clock] }]
-    set saving [expr { $delay - $clock_eco_wire_loss }]
-    if { $late <= $clock_eco_step / 2.0 || $late - $saving < -$clock_eco_step / 2.0 } {
-      continue
-    }
-    set latest [tcl::mathfunc::max {*}$values]
-    if { $best eq "" || $latest > $best_latest } {
-      set best $candidate
-      set best_late $late
-      set best_latest $latest
-      set best_saving $saving
-    }
-  }
-  if { $best eq "" } {
+  if { $choice eq "" } {
     break
   }
-  lassign $best inst registers delay clock
-  foreach register $registers {
-    dict set clock_eco_arrival $register [expr { [dict get $clock_eco_arrival $register] - $best_saving }]
+  lassign $choice inst gates count slvt
+  lappend tried $inst
+  set previous [$inst getMaster]
+  $inst swapMaster $slvt
+  clock_eco_arrivals
+  set after [clock_eco_lateness]
+  set overshoot 0
+  foreach gate $gates {
+    if { [dict get $after $gate] < -$clock_eco_band / 2.0 } {
+      set overshoot 1
+    }
   }
-  lappend ::clock_eco_removals $inst
-  set line [format "clock: %s over %d registers %.1f ps later than the ungated mean, about %.1f ps to gain" \
-    [$inst getName] [llength $registers] $best_late $best_saving]
+  if { $overshoot } {
+    $inst swapMaster $previous
+    clock_eco_arrivals
+    continue
+  }
+  lappend ::clock_eco_swaps $inst
+  set worst [tcl::mathfunc::max {*}[lmap gate $gates { dict get $lateness $gate }]]
+  set line [format "clock: %s to %s over %d registers of %d gates, latest of them %.1f ps late before" \
+    [$inst getName] [$slvt getName] $count [llength $gates] $worst]
   puts "eco: $line"
   lappend ::report_lines $line
 }
-
-# Buffers out, their loads on the nets that fed them; called after the
-# incremental global route has started. Sets ::clock_eco_nets.
-proc clock_eco_apply {} {
-  set block [ord::get_db_block]
-  set feeds {}
-  foreach buffer $::clock_eco_removals {
-    set feed [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm Y] getNet]
-    set loads {}
-    foreach iterm [$output getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend loads $iterm
-      }
-    }
-    foreach iterm $loads {
-      $iterm disconnect
-    }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm Y] disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    foreach iterm $loads {
-      $iterm connect $feed
-    }
-    lappend feeds [$feed getName]
-  }
-  set ::clock_eco_nets {}
-  foreach name [lsort -unique $feeds] {
-    set net [$block findNet $name]
-    if { $net ne "NULL" } {
-      lappend ::clock_eco_nets $net
-    }
-  }
-  lappend ::report_lines [format "clock buffers removed: %d, clock nets to reroute: %d" \
-    [llength $::clock_eco_removals] [llength $::clock_eco_nets]]
-  puts "eco: [lindex $::report_lines end]"
-}
+lappend ::report_lines "clock buffers to SLVT: [llength $::clock_eco_swaps]"
+puts "eco: [lindex $::report_lines end]"
+clock_eco_spread "after"
