@@ -193,6 +193,10 @@ A check that has not run yet is marked planned.
        from their loads; ``clock_relocate.tcl`` moves such buffers back
        after the tree (tree-1: 43.1 ps on placement parasitics). Release-4
        reads 68.4 ps, now set by gated branches that come out later routed
-       than estimated, and the item is open.
+       than estimated. The ECO now starts with a clock pass that swaps the
+       clock buffers of late gated branches to SLVT on the extraction
+       (``eco_clock.tcl``). The item stays open until a clean run carries
+       it.
      - ``make clock-arrivals`` in release-4: 68.4 ps, a miss, open in
-       ``signoff/pending``
+       ``signoff/pending``; ``clock_arrivals.tcl`` in eco-clock-1 (stage
+       restart of the ECO on release-4's routed database): 55.1 ps

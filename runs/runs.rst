@@ -381,3 +381,23 @@ includes taps and tie cells.
      - 0 (router)
      - n/r
      - tree-2.rst
+   * - release-5
+     - 14df026, continued at f37b179
+     - clean ``make signoff`` with repeaters on long near-critical nets before global routing, to the routed database: RC correlation 39.7 ps apart (miss, mean 1.37%, 95th 3.10%); ECO stopped twice with DRT-1231 in the incremental detailed route (clock pass with buffer removal, then timing pass 1 after the SLVT clock pass); no sign-off
+     - -13.7 (routed, extracted, before the ECO)
+     - n/r
+     - n/r
+     - 0
+     - 0 (router, before the ECO)
+     - n/r
+     - release-5.rst
+   * - eco-clock-1
+     - 7b80165, from release-4's routed database
+     - stage restart of the ECO with the clock pass: 67 clock buffers to SLVT, core_clk spread 69.2 to 54.4 ps in the pass; two timing passes; clock_arrivals.tcl on the final database 55.1 ps at SS (aim 60), 47.4 at TT, 43.7 at FF; make signoff stopped before the project's steps
+     - +10.1 (ECO, flow SDC, extracted)
+     - 0
+     - +9.5 ps (ECO, flow SDC)
+     - n/r
+     - 0 (router)
+     - n/r
+     - eco-clock-1.rst

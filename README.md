@@ -53,6 +53,19 @@ notes (`doc/release_notes.rst`) give each change with its reason. An
 earlier build of 1.1 (b2fa5da, run `release-3`) was not a run in one go
 and is replaced.
 
+After release 1.1, main adds a clock pass at the start of the ECO stage
+(`flow/scripts/eco_clock.tcl`, commits f37b179 and 7b80165): on the routed
+design's own extraction, the clock buffers of late gated branches become
+their SLVT variants, which share pins and outline with the LVT cells, so
+nothing is routed again. Run `eco-clock-1` (`runs/eco-clock-1.rst`) ran
+that ECO stage on release-4's routed database, which a clean run of
+7b80165 repeats exactly; it is a stage restart, not a clean run, and no
+release was made from it. A trial of repeaters on long near-critical nets
+before global routing (run `release-5`, `runs/release-5.rst`) missed the
+RC figure by more than release-4 did, and on its routed database the
+ECO's incremental detailed route stopped with DRT-1231; the repeaters were
+taken out again.
+
 RTL freeze is declared at commit f5327c2, the last change to `rtl/`. The
 outline was frozen at RTL freeze and is drawn with a 3:2 die around the
 frozen core area (`make outline`, `flow/outline.mk`): die
@@ -111,22 +124,29 @@ random simulation instead of a proof.
   worst extracted path (`u_packer.write_left[1]` to
   `u_ingress.main_user[36]`) is +28.1 ps on the estimate. Its clock
   arrivals move together; the offset lies in its last stage, a BUFx3
-  (`place8363`) that drives one AOI21 over 34.3 fF extracted against
-  28.2 fF estimated, where the AOI21 reads 40.1 ps slower. The launch-flop
-  swap before global routing does not reach such a buffer.
-- Register skew of core_clk at SS is 68.4 ps against the 60 ps aim
-  (`signoff/pending`; 74.8 ps in release-3, 57.9 ps in release 1.0). The
-  late subtree of release-3 is gone (`runs/tree-1.rst`); the late end is
-  now the gated branches, which `balance_gates.tcl` levels on placement
-  parasitics and which come out up to about 25 ps later routed and
-  extracted at SS, against 3 ps for the ungated mean. At TT and FF the
-  spread is 47.4 and 43.7 ps. The probe `tree-2` took 16 of their
-  buffers out again on release-4's routed database and measured 54.4 ps;
-  that step is not in the flow yet (`runs/tree-2.rst`).
+  (`place8363`) that drives one AOI21 over a 122 µm net, where the AOI21
+  reads 40.1 ps slower. Repeaters on such nets (run `release-5`) lifted
+  those paths by about 20 ps, but the worst extracted path moved to a
+  fanout tree of BUFx2 and BUFx3 with 23 to 32 loads, and the figure
+  missed by 39.7 ps; the repeaters were taken out again. Timing probes
+  on both routed databases found no change that passes on both (the
+  specification, RC table and fanout). Main's flow gives release-4's
+  routed database, so its figure is release-4's.
+- Register skew of core_clk at SS is 68.4 ps in release 1.1 against the
+  60 ps aim (`signoff/pending`; 74.8 ps in release-3, 57.9 ps in release
+  1.0). The late end is the gated branches, which `balance_gates.tcl`
+  levels on placement parasitics and which come out up to about 25 ps
+  later routed and extracted at SS. Main's ECO clock pass brings it under
+  the aim on the extraction: run `eco-clock-1`, a stage restart of the ECO on
+  release-4's routed database, gives 55.1 ps at SS, 47.4 ps at TT and
+  43.7 ps at FF. No clean run of that flow has been made, so the item
+  stays open for the release.
 - The released Liberty models come from release-4 itself, so that run's
   own sign-off run found them changed (`rebuilt` failed, as it must when
   views change). A second clean run of 23ddb2f, which would compare equal
-  views, was not made.
+  views, was not made. Main's clock pass swaps clock cells, so main now
+  builds views that differ from the released ones, and a new release
+  needs a clean run of main.
 - `scan_en` reaches its `SE` pins through chains of repair buffers: the
   flow's constraints false-path its setup (it is static in the
   functional modes), so repair split the net at 32 loads without any
