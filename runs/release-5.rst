@@ -90,6 +90,14 @@ its pins and has 104 µm of wire. The specification (RC table and fanout)
 gives the decomposition over the 20 and 300 worst paths and the timing
 probes made afterwards on this database and release-4's.
 
+A stage restart from this run's tree database with one more change before
+global routing (each BUFx2 to BUFx5 with 8 or more loads and less than
+150 ps of setup slack to BUFx6f: 433 buffers) was started on 4 and 6
+threads, from a clone outside the repository. Its global route ended
+without a setup miss under the 15 ps margin; it was stopped during track
+assignment, before the detailed route, to free memory for eco-clock-1, so
+it gave no RC figure.
+
 Clock pass and clock arrivals
 -----------------------------
 
