@@ -393,11 +393,11 @@ includes taps and tie cells.
      - release-5.rst
    * - eco-clock-1
      - 7b80165, from release-4's routed database
-     - stage restart of the ECO with the clock pass: 67 clock buffers to SLVT, core_clk spread 69.2 to 54.4 ps in the pass; two timing passes; clock_arrivals.tcl on the final database 55.1 ps at SS (aim 60), 47.4 at TT, 43.7 at FF; make signoff stopped before the project's steps
-     - +10.1 (ECO, flow SDC, extracted)
+     - stage restart of the ECO with the clock pass: 67 clock buffers to SLVT, core_clk spread 69.2 to 54.4 ps in the pass; two timing passes; clock-arrivals 55.1 ps at SS (aim 60, pass), 47.4 at TT, 43.7 at FF; SIGNOFF FAIL only on rebuilt (new views); signoff steps 11 passed, 2 failed (signoff-run, rc-correlation 20.3 ps as release-4)
+     - +10.1 (sign-off, extracted)
      - 0
-     - +9.5 ps (ECO, flow SDC)
-     - n/r
-     - 0 (router)
-     - n/r
+     - +11.6 ps at FF, 1,018 buffers
+     - 0
+     - 0
+     - 7,272 (sign-off cell area)
      - eco-clock-1.rst

@@ -138,8 +138,9 @@ random simulation instead of a proof.
   levels on placement parasitics and which come out up to about 25 ps
   later routed and extracted at SS. Main's ECO clock pass brings it under
   the aim on the extraction: run `eco-clock-1`, a stage restart of the ECO on
-  release-4's routed database, gives 55.1 ps at SS, 47.4 ps at TT and
-  43.7 ps at FF. No clean run of that flow has been made, so the item
+  release-4's routed database, gives 55.1 ps at SS (`make clock-arrivals`
+  passes), 47.4 ps at TT and 43.7 ps at FF, with sign-off failing only
+  `rebuilt` on its new views. No clean run of that flow has been made, so the item
   stays open for the release.
 - The released Liberty models come from release-4 itself, so that run's
   own sign-off run found them changed (`rebuilt` failed, as it must when
