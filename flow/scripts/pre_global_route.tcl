@@ -45,3 +45,106 @@ if { $swapped > 0 } {
   check_placement -verbose
   estimate_parasitics -placement
 }
+
+# Weak drivers of near-critical nets with many loads
+# The worst extracted paths of release-4 and release-5 run through nets of
+# many loads (a round's valid flag into its state register, the ingress load
+# enable) driven by small buffers and gates. Such a net reads slower routed
+# than at global route, since its coupling capacitance grows with its wire
+# and the per-layer table does not follow it, and a weak driver turns that
+# capacitance into a slow edge at every load. A driver of twice the drive
+# halves that sensitivity. Before global routing, each combinational cell
+# of size wide_weakest or less whose output has less than wide_band ps of
+# setup slack with placement parasitics and wide_fanout or more loads
+# becomes the smallest cell of the same family and threshold voltage with at
+# least twice its drive, outside the don't-use list, and detailed placement
+# legalizes the wider cells. Registers, clock gates, macros and the clock
+# network are left alone, and so are stronger drivers: a BUFx6f made BUFx12
+# read 5 ps slower from its own input capacitance and intrinsic delay, with
+# placement parasitics on release-4's database after the tree. The band is
+# the launch flops' band plus the 50 to 80 ps that global routing reads
+# worse than placement (stage setup margins), so it takes the nets that
+# global routing reads near zero. Timed in place on release-4's routed
+# database with its extraction, the same kind of change (drivers with 8 or
+# more loads and under 150 ps of extracted slack, to twice the drive) brought
+# the WNS at global route and the extracted WNS from 20.3 to 8.8 ps apart.
+set wide_band_ps 200.0
+set wide_fanout 8
+set wide_weakest 5
+set wide_band [sta::time_sta_ui [expr { $wide_band_ps * 1e-12 }]]
+set dont_use_patterns $::env(DONT_USE_CELLS)
+proc usable_master { name } {
+  foreach pattern $::dont_use_patterns {
+    if { [string match $pattern $name] } {
+      return 0
+    }
+  }
+  return 1
+}
+# Size of each library cell by family and threshold voltage
+set sizes {}
+foreach lib_cell [get_lib_cells */*] {
+  set name [get_name $lib_cell]
+  if { [regexp {^(.*)x(\d+)(p\d+|f|)_ASAP7_75t_(\w+)$} $name -> family size tail flavour]
+       && [usable_master $name] } {
+    dict lappend sizes "$family $flavour" [list $size $name]
+  }
+}
+proc stronger_master { ref } {
+  if { ![regexp {^(.*)x(\d+)(p\d+|f|)_ASAP7_75t_(\w+)$} $ref -> family size tail flavour]
+       || $size > $::wide_weakest } {
+    return ""
+  }
+  if { ![dict exists $::sizes "$family $flavour"] } {
+    return ""
+  }
+  foreach entry [lsort -index 1 [lsort -integer -index 0 [dict get $::sizes "$family $flavour"]]] {
+    lassign $entry candidate_size candidate
+    if { $candidate_size >= 2 * $size } {
+      return $candidate
+    }
+  }
+  return ""
+}
+# Drivers of the clock network, by database instance
+set clock_drivers {}
+foreach clock [all_clocks] {
+  foreach clock_net [sta::find_clk_nets $clock] {
+    foreach iterm [$clock_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        dict set clock_drivers [[$iterm getInst] getName] 1
+      }
+    }
+  }
+}
+set wide_swaps 0
+foreach inst [get_cells -hierarchical *] {
+  set ref [get_property $inst ref_name]
+  if { [regexp {^(DFF|SDF|DHL|DLL|ICG|CKINV|TIE|TAPCELL|fake)} $ref] } {
+    continue
+  }
+  set pin [get_pins -quiet -of_objects $inst -filter "direction == output"]
+  if { [llength $pin] != 1 || [dict exists $clock_drivers [[sta::sta_to_db_inst $inst] getName]] } {
+    continue
+  }
+  set slack [get_property $pin slack_max]
+  if { $slack eq "INF" || $slack >= $wide_band } {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if { $net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] < $wide_fanout } {
+    continue
+  }
+  set to [stronger_master $ref]
+  if { $to eq "" } {
+    continue
+  }
+  replace_cell $inst $to
+  incr wide_swaps
+}
+puts "wide nets: $wide_swaps drivers to at least twice the drive (slack below $wide_band_ps ps, $wide_fanout loads or more)"
+if { $wide_swaps > 0 } {
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+}
