@@ -47,6 +47,8 @@ if { $swapped > 0 } {
 }
 
 # Weak drivers of near-critical nets with many loads
+# (ORFS sources this file inside a procedure, so what the procedures below
+# read is global.)
 # The worst extracted paths of release-4 and release-5 run through nets of
 # many loads (a round's valid flag into its state register, the ingress load
 # enable) driven by small buffers and gates. Such a net reads slower routed
@@ -70,9 +72,9 @@ if { $swapped > 0 } {
 # the WNS at global route and the extracted WNS from 20.3 to 8.8 ps apart.
 set wide_band_ps 200.0
 set wide_fanout 8
-set wide_weakest 5
+set ::wide_weakest 5
 set wide_band [sta::time_sta_ui [expr { $wide_band_ps * 1e-12 }]]
-set dont_use_patterns $::env(DONT_USE_CELLS)
+set ::dont_use_patterns $::env(DONT_USE_CELLS)
 proc usable_master { name } {
   foreach pattern $::dont_use_patterns {
     if { [string match $pattern $name] } {
@@ -82,12 +84,12 @@ proc usable_master { name } {
   return 1
 }
 # Size of each library cell by family and threshold voltage
-set sizes {}
+set ::sizes {}
 foreach lib_cell [get_lib_cells */*] {
   set name [get_name $lib_cell]
   if { [regexp {^(.*)x(\d+)(p\d+|f|)_ASAP7_75t_(\w+)$} $name -> family size tail flavour]
        && [usable_master $name] } {
-    dict lappend sizes "$family $flavour" [list $size $name]
+    dict lappend ::sizes "$family $flavour" [list $size $name]
   }
 }
 proc stronger_master { ref } {
