@@ -1,9 +1,17 @@
 # Global-route setup margin (PRE_GLOBAL_ROUTE_TCL)
-# The routed, extracted WNS must land within 20 ps of the figure at global
-# route. Repair here aims above zero by the offset that the RC correlation
-# measured between the two in release-3 (+14.5 ps at global route against
-# 0.0 ps extracted), rounded up to 15 ps; release 1.0 and 1.1 ran 10 ps.
-set ::env(SETUP_SLACK_MARGIN) 15
+# The routed, extracted WNS must land within 20 ps of the WNS at global
+# route. Repair here stops when every path reads the margin, so the margin
+# sets the figure at global route whenever some path starts below it. The
+# paths that read slowest in extraction lie above the margin, not at it:
+# the worst extracted path of release-4, from the packer into the ingress
+# registers, read +28.1 ps at global route, and the 25 paths under +20 ps
+# at global route read 5.7 ps better extracted on the mean. A higher margin
+# therefore raises the figure at global route and leaves the extracted WNS
+# where it was: release-3 (10 ps) and release-4 (15 ps) lay 14.5 and 20.3 ps
+# apart, each about the margin plus 5 ps. 5 ps keeps the paths that global
+# routing reads below zero repaired with a little room, and the ECO
+# repairs the rest with the extraction.
+set ::env(SETUP_SLACK_MARGIN) 5
 estimate_parasitics -placement
 
 # Launch flops of near-critical paths
