@@ -401,3 +401,13 @@ includes taps and tie cells.
      - 0
      - 7,272 (sign-off cell area)
      - eco-clock-1.rst
+   * - release-6
+     - cec250e (first start at ba5f09a stopped in global route)
+     - clean ``make signoff`` with drivers of 8 or more loads and under 200 ps of slack swapped to twice the drive before global routing (998 cells), to the routed database: no setup repair needed at global route, RC correlation 54.8 ps apart (+53.7 estimated, -1.1 extracted; miss, mean 1.08%, 95th 2.52%); ECO clock pass 47 SLVT swaps, core_clk 57.2 to 39.6 ps on its extraction; stopped by hand in ECO pass 1; change taken out in 91649f8
+     - -1.1 (routed, extracted, before the ECO)
+     - n/r
+     - n/r
+     - 0
+     - 0 (router, before the ECO)
+     - n/r
+     - release-6.rst
