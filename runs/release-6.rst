@@ -21,6 +21,17 @@ WNS figures from 20.3 to 8.8 ps apart. The same probe limited to drivers
 of size 5 or less, run afterwards, gave 15.2 ps, and with drivers of long
 nets of one or two loads added (52 nets over 80 µm) 19.4 ps.
 
+The swap did not take the smallest such cell. Its candidate list was
+sorted by size and then by name, so the name order won, and it took the
+first cell by name of at least twice the drive. Counted afterwards by
+comparing release-4's database after the tree with release-6's after
+global routing, the 998 swaps were 620 buffers of size 2 to 5 to BUFx10
+(BUFx2 389, BUFx3 169, BUFx5 61, BUFx4 and BUFx4f one each), 5 inverters
+to INVx11, and 373 gates to their next size (AND2x2 to AND2x4 224,
+AO21x1 to AO21x2 83, NOR2x1 to NOR2x2 31, OR2x2 to OR2x4 27, 8 others).
+The run therefore tried a stronger change than the probe's, and the
+probe's change itself has not been run in the flow.
+
 A first start at ba5f09a stopped after 22 minutes in the global-route
 stage: ORFS sources the hook inside a procedure, and the procedures of the
 swap read tables that were local to it (``can't read
