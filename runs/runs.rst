@@ -411,3 +411,13 @@ includes taps and tie cells.
      - 0 (router, before the ECO)
      - n/r
      - release-6.rst
+   * - gr-margin-1
+     - 241a5ca, from release-4's database after the tree
+     - stage restart with a 5 ps global-route margin, to the routed database: +11.8 ps at global route, -8.3 ps extracted, RC correlation 20.1 ps apart (miss, mean 1.63%, 95th 3.18%); in place, drivers of long near-critical nets to twice the drive gave 0.4 ps (5.0 ps on release-4); ECO clock pass 61 SLVT swaps, core_clk 68.6 to 53.8 ps on its extraction; stopped by hand in ECO pass 1
+     - -8.3 (routed, extracted, before the ECO)
+     - n/r
+     - n/r
+     - 0
+     - 0 (router, before the ECO)
+     - n/r
+     - gr-margin-1.rst
