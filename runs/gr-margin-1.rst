@@ -70,4 +70,4 @@ WNS figure                       20.3 to 5.0 ps  20.1 to 0.4 ps
 The BUFx3 repair buffers that drive the ingress load enable 115 to 122 µm
 away to single loads are among the 31. This is a timing probe, not an
 attempt; the flow change that follows it (commit b6d94c3) is judged in
-gr-long-1.
+gr-long-1 (``runs/gr-long-1.rst``), which missed by more.

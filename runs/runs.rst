@@ -421,3 +421,13 @@ includes taps and tie cells.
      - 0 (router, before the ECO)
      - n/r
      - gr-margin-1.rst
+   * - gr-long-1
+     - b6d94c3, from release-4's database after the tree
+     - stage restart with drivers of long near-critical nets to twice the drive before global routing (35 cells) and the 5 ps margin, to the routed database: +14.8 ps at global route, -17.2 ps extracted on the round unit's valid fanout, RC correlation 32.0 ps apart (miss, mean 1.42%, 95th 3.29%); change taken out in 96c1fd1
+     - -17.2 (routed, extracted, before the ECO)
+     - n/r
+     - n/r
+     - 0
+     - 0 (router)
+     - n/r
+     - gr-long-1.rst
