@@ -66,6 +66,18 @@ RC figure by more than release-4 did, and on its routed database the
 ECO's incremental detailed route stopped with DRT-1231; the repeaters were
 taken out again.
 
+Four more attempts at the RC figure followed, none of them through
+sign-off, and each is recorded in `runs/`. Clean run `release-6` swapped
+the drivers of near-critical nets with 8 or more loads for stronger
+cells, which left nothing for the repair at global route to lift; the
+estimate there floated up, and the figure missed by 54.8 ps. Stage
+restarts from release-4's database after the tree (which a clean run
+writes byte for byte) then lowered the global-route margin from 15 to
+5 ps (`gr-margin-1`, 20.1 ps) and, on top of that, swapped the weak
+drivers of long near-critical nets (`gr-long-1`, 32.0 ps). The swaps were
+taken out again, so main's flow is release-4's with a 5 ps global-route
+margin (commit 241a5ca).
+
 RTL freeze is declared at commit f5327c2, the last change to `rtl/`. The
 outline was frozen at RTL freeze and is drawn with a 3:2 die around the
 frozen core area (`make outline`, `flow/outline.mk`): die
@@ -120,18 +132,21 @@ random simulation instead of a proof.
 ### Open
 
 - The RC correlation misses its WNS figure by 0.3 ps in release-4: +15.1
-  ps at global route against -5.3 ps extracted (`signoff/pending`). The
-  worst extracted path (`u_packer.write_left[1]` to
-  `u_ingress.main_user[36]`) is +28.1 ps on the estimate. Its clock
-  arrivals move together; the offset lies in its last stage, a BUFx3
-  (`place8363`) that drives one AOI21 over a 122 µm net, where the AOI21
-  reads 40.1 ps slower. Repeaters on such nets (run `release-5`) lifted
-  those paths by about 20 ps, but the worst extracted path moved to a
-  fanout tree of BUFx2 and BUFx3 with 23 to 32 loads, and the figure
-  missed by 39.7 ps; the repeaters were taken out again. Timing probes
-  on both routed databases found no change that passes on both (the
-  specification, RC table and fanout). Main's flow gives release-4's
-  routed database, so its figure is release-4's.
+  ps at global route against -5.3 ps extracted (`signoff/pending`). Two
+  families of paths lose 33 to 63 ps of slack between the estimate and
+  extraction, each through weak buffers: the packer's ready chain into
+  the ingress load enable (BUFx3 repair buffers that drive one load
+  115 to 122 µm away) and the round unit's valid flag into its state
+  register (BUFx2 and BUFx3 with 23 to 32 loads). Curing one family in a
+  run (`release-5`, `gr-long-1`) left the figure to the other; stronger
+  drivers on every wide net (`release-6`) lifted the estimate more than
+  the extraction. The figure compares the worst slack of two timings,
+  and the repair after global routing stops at its margin, so main now
+  runs a 5 ps margin; its stage restart `gr-margin-1` gave 20.1 ps. Both
+  families cured together have been timed in place only (19.4 ps on
+  release-4); a register stage in either path would change the RTL after
+  its freeze. The specification (RC table and fanout) has the runs and
+  probes.
 - Register skew of core_clk at SS is 68.4 ps in release 1.1 against the
   60 ps aim (`signoff/pending`; 74.8 ps in release-3, 57.9 ps in release
   1.0). The late end is the gated branches, which `balance_gates.tcl`
