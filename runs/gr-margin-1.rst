@@ -58,14 +58,30 @@ restricted to long nets) swapped each driver of size 5 or less with under
 its cells' origins to the smallest cell of twice its drive, in place with
 the same wires and extraction, and timed both parasitics again:
 
-===============================  ==============  ==============
-figure                           release-4       gr-margin-1
-===============================  ==============  ==============
-drivers swapped                  31              31
-extracted WNS                    -5.3 to +9.6    -8.3 to +4.8
-WNS at global route after        +14.6           +5.2
-WNS figure                       20.3 to 5.0 ps  20.1 to 0.4 ps
-===============================  ==============  ==============
+=========================================  ==============  ==============
+figure                                     release-4       gr-margin-1
+=========================================  ==============  ==============
+long nets: drivers swapped                 31              31
+extracted WNS                              -5.3 to +9.6    -8.3 to +4.8
+WNS at global route after                  +14.6           +5.2
+WNS figure                                 20.3 to 5.0 ps  20.1 to 0.4 ps
+long nets and nets of 16 or more loads:    541             534
+drivers swapped
+extracted WNS                              -5.3 to +22.8   -8.3 to +18.6
+WNS at global route after                  +14.6           +5.2
+WNS figure                                 20.3 to 8.2 ps  20.1 to 13.4 ps
+                                           (extracted      (extracted
+                                           above)          above)
+long nets and nets of 8 or more loads:     1,208           1,190
+drivers swapped
+WNS figure                                 19.4 ps         5.0 ps
+=========================================  ==============  ==============
+
+The probe with both kinds of net lifts the extracted WNS above the
+estimate on both databases, since it makes both families of lossy paths
+stronger (see gr-long-1). The WNS at global route after the swap is the
+probe's, with no repair; in the flow the repair would lift it to the
+margin.
 
 The BUFx3 repair buffers that drive the ingress load enable 115 to 122 µm
 away to single loads are among the 31. This is a timing probe, not an

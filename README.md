@@ -143,8 +143,10 @@ random simulation instead of a proof.
   the extraction. The figure compares the worst slack of two timings,
   and the repair after global routing stops at its margin, so main now
   runs a 5 ps margin; its stage restart `gr-margin-1` gave 20.1 ps. Both
-  families cured together have been timed in place only (19.4 ps on
-  release-4); a register stage in either path would change the RTL after
+  families cured together (drivers of 16 or more loads and of long nets
+  to twice the drive) have been timed in place only: 8.2 ps on release-4
+  and 13.4 ps on gr-margin-1, with the extracted WNS above the estimate;
+  that is the next run to make. A register stage in either path would change the RTL after
   its freeze. The specification (RC table and fanout) has the runs and
   probes.
 - Register skew of core_clk at SS is 68.4 ps in release 1.1 against the
