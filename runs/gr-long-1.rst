@@ -72,5 +72,7 @@ with both kinds of driver swapped (every driver of 8 or more loads, and
 drivers of long nets, to at least twice the drive) gave 19.4 ps, with
 the WNS at global route at +43.1 ps because nothing was repaired; in the
 flow, the repair after global routing would hold it near its margin only
-if some path still started under it. Neither swap has been run together
-with the other in the flow.
+if some path still started under it. With drivers of 16 or more loads
+instead of 8, the same probe lifted the extracted WNS above the estimate
+on release-4 and gr-margin-1 (8.2 and 13.4 ps apart, see gr-margin-1).
+Neither swap has been run together with the other in the flow.
