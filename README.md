@@ -66,10 +66,11 @@ RC figure by more than release-4 did, and on its routed database the
 ECO's incremental detailed route stopped with DRT-1231; the repeaters were
 taken out again.
 
-Four more attempts at the RC figure followed, none of them through
+Three more attempts at the RC figure followed, none of them through
 sign-off, and each is recorded in `runs/`. Clean run `release-6` swapped
 the drivers of near-critical nets with 8 or more loads for stronger
-cells, which left nothing for the repair at global route to lift; the
+cells (BUFx10 for buffers of size 2 to 5, through a sort in the wrong
+order, instead of the smallest cell of twice the drive), which left nothing for the repair at global route to lift; the
 estimate there floated up, and the figure missed by 54.8 ps. Stage
 restarts from release-4's database after the tree (which a clean run
 writes byte for byte) then lowered the global-route margin from 15 to
