@@ -53,3 +53,147 @@ if { $swapped > 0 } {
   check_placement -verbose
   estimate_parasitics -placement
 }
+
+# Weak drivers of near-critical wide and long nets
+# Two families of paths set the worst extracted slack of release-4 and of
+# the run with a 5 ps margin (gr-margin-1), and each reads 33 to 63 ps
+# slower extracted than at global route through weak drivers: the packer's
+# ready chain into the ingress load enable, through BUFx3 repair buffers
+# that each drive one load 115 to 122 um away, and the round unit's valid
+# flag into its state register, through BUFx2 and BUFx3 buffers with 23 to
+# 32 loads. A long net's coupling capacitance grows with its length, and a
+# wide net's with its loads, and the per-layer table does not follow it; a
+# weak driver turns that capacitance into a slow edge at the far loads.
+# Curing one family alone leaves the other setting the figure (gr-long-1:
+# 32.0 ps apart). Before global routing, each combinational cell of size
+# wide_weakest or less whose output has less than wide_band ps of setup
+# slack with placement parasitics, and whose net has wide_fanout loads or
+# more or spans more than long_span um (half perimeter of its pins),
+# becomes the smallest cell of the same family and threshold voltage with
+# at least twice its drive, outside the don't-use list, and detailed
+# placement legalizes the wider cells. Registers, clock gates, macros and
+# the clock network are left alone. The band is the launch flops' band plus
+# the 50 to 80 ps that global routing reads worse than placement (stage
+# setup margins). ORFS sources this file inside a procedure, so what the
+# procedures below read is global.
+set wide_band_ps 200.0
+set wide_fanout 16
+set long_span 80.0
+set ::wide_weakest 5
+set wide_band [sta::time_sta_ui [expr { $wide_band_ps * 1e-12 }]]
+set ::dont_use_patterns $::env(DONT_USE_CELLS)
+proc usable_master { name } {
+  foreach pattern $::dont_use_patterns {
+    if { [string match $pattern $name] } {
+      return 0
+    }
+  }
+  return 1
+}
+# Size of each library cell by family and threshold voltage
+set ::sizes {}
+foreach lib_cell [get_lib_cells */*] {
+  set name [get_name $lib_cell]
+  if { [regexp {^(.*)x(\d+)(p\d+|f|)_ASAP7_75t_(\w+)$} $name -> family size tail flavour]
+       && [usable_master $name] } {
+    dict lappend ::sizes "$family $flavour" [list $size $name]
+  }
+}
+proc stronger_master { ref } {
+  if { ![regexp {^(.*)x(\d+)(p\d+|f|)_ASAP7_75t_(\w+)$} $ref -> family size tail flavour]
+       || $size > $::wide_weakest || ![dict exists $::sizes "$family $flavour"] } {
+    return ""
+  }
+  foreach entry [lsort -integer -index 0 [lsort -index 1 [dict get $::sizes "$family $flavour"]]] {
+    lassign $entry candidate_size candidate
+    if { $candidate_size >= 2 * $size } {
+      return $candidate
+    }
+  }
+  return ""
+}
+# Drivers of the clock network, by database instance
+set clock_drivers {}
+foreach clock [all_clocks] {
+  foreach clock_net [sta::find_clk_nets $clock] {
+    foreach iterm [$clock_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        dict set clock_drivers [[$iterm getInst] getName] 1
+      }
+    }
+  }
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set wide_swaps 0
+set long_swaps 0
+foreach inst [get_cells -hierarchical *] {
+  set ref [get_property $inst ref_name]
+  if { [regexp {^(DFF|SDF|DHL|DLL|ICG|CKINV|TIE|TAPCELL|fake)} $ref] } {
+    continue
+  }
+  set pin [get_pins -quiet -of_objects $inst -filter "direction == output"]
+  if { [llength $pin] != 1 } {
+    continue
+  }
+  set db_inst [sta::sta_to_db_inst $inst]
+  if { [dict exists $clock_drivers [$db_inst getName]] } {
+    continue
+  }
+  set slack [get_property $pin slack_max]
+  if { $slack eq "INF" || $slack >= $wide_band } {
+    continue
+  }
+  set db_net [[$db_inst findITerm [get_property $pin lib_pin_name]] getNet]
+  if { $db_net eq "NULL" } {
+    continue
+  }
+  set loads 0
+  foreach iterm [$db_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$db_net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if { $found } {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$db_net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if { $found } {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if { [llength $xs] < 2 } {
+    continue
+  }
+  set span [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu) }]
+  set wide [expr { $loads >= $wide_fanout }]
+  if { !$wide && $span <= $long_span } {
+    continue
+  }
+  set to [stronger_master $ref]
+  if { $to eq "" } {
+    continue
+  }
+  puts [format "%s net: %s %s loads %d span %.1f um slack %.1f -> %s" \
+    [expr { $wide ? "wide" : "long" }] [get_full_name $inst] $ref $loads $span $slack $to]
+  replace_cell $inst $to
+  if { $wide } {
+    incr wide_swaps
+  } else {
+    incr long_swaps
+  }
+}
+puts "weak drivers: $wide_swaps of nets with $wide_fanout loads or more and $long_swaps of nets spanning more than $long_span um to at least twice the drive (slack below $wide_band_ps ps)"
+if { $wide_swaps + $long_swaps > 0 } {
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+}
