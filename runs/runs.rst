@@ -431,3 +431,13 @@ includes taps and tie cells.
      - 0 (router)
      - n/r
      - gr-long-1.rst
+   * - release-7
+     - e51626f
+     - clean ``make signoff NUM_CORES=10`` with drivers of near-critical wide and long nets to twice the drive before global routing (490 and 27 cells) and the 5 ps margin: RC correlation passed on the routed database (+11.3 ps at global route, +6.5 ps extracted, 4.8 ps apart; mean 0.96%, 95th 2.33%), ECO clock pass 68.6 to 50.4 ps; the ECO's first timing pass stopped in detailed route with DRT-1231, so no sign-off
+     - +6.5 (routed, extracted, before the ECO)
+     - n/r
+     - n/r
+     - 0
+     - 0 (router)
+     - n/r
+     - release-7.rst

@@ -147,7 +147,14 @@ random simulation instead of a proof.
   families cured together (drivers of 16 or more loads and of long nets
   to twice the drive) have been timed in place only: 8.2 ps on release-4
   and 13.4 ps on gr-margin-1, with the extracted WNS above the estimate;
-  that is the next run to make. A register stage in either path would change the RTL after
+  Clean run `release-7` (e51626f, `runs/release-7.rst`) made that
+  change in the flow and met all three figures on its routed database
+  (+11.3 ps at global route, +6.5 ps extracted, 4.8 ps apart; mean 0.96%,
+  95th percentile 2.33%), but its ECO's incremental detailed route
+  stopped with DRT-1231 on `u_config.tweak_key_high[45]`'s `SE` pin, as
+  in release-5, so it reached no sign-off. Main keeps the change; the ECO
+  does not yet destroy and reroute the wires of a pin that DRT-1231
+  names. A register stage in either path would change the RTL after
   its freeze. The specification (RC table and fanout) has the runs and
   probes.
 - Register skew of core_clk at SS is 68.4 ps in release 1.1 against the
