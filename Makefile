@@ -67,6 +67,10 @@ final: route
 # the extraction by swapping clock buffers to SLVT (eco_clock.tcl), routes
 # nothing and repairs nothing else, so that the timing passes after it see
 # the final clock.
+# A timing pass (eco.tcl) and the load buffers (eco_loads.tcl) end after
+# global routing; eco_route.sh routes their database in a session of its
+# own and starts it again from there if the router stops with DRT-1231
+# (release-5 and release-7 stopped on a pin of a cell the pass left alone).
 # Rerouting moves the wires of those nets, so a pass can leave a few new
 # misses (release-3: 3 slew misses and -0.6 ps of setup after the first).
 # Another pass then starts from the last one's database, up to ECO_PASSES.
@@ -94,6 +98,10 @@ eco: final
 			REPORT=$(ECO_REPORTS)/eco_$$pass.rpt CLOCK_ECO=$$([ $$pass = 0 ] && echo 1 || echo 0) $(ECO_ENV) \
 			$(OPENROAD) flow/scripts/eco.tcl > $(ECO_LOGS)/eco_$$pass.log 2>&1 \
 			|| { tail -30 $(ECO_LOGS)/eco_$$pass.log; exit 1; }; \
+		if [ $$pass != 0 ]; then \
+			OPENROAD="$(OPENROAD)" $(ECO_ENV) flow/scripts/eco_route.sh $(ECO_RESULTS)/6_eco_$${pass}_grt.odb \
+				$(ECO_RESULTS)/6_eco_$$pass.odb $(ECO_REPORTS)/eco_$$pass.rpt $(ECO_LOGS)/eco_$$pass || exit 1; \
+		fi; \
 		{ echo "pass $$pass"; cat $(ECO_REPORTS)/eco_$$pass.rpt; } | tee -a $(ECO_REPORTS)/eco.rpt; \
 		input=$(ECO_RESULTS)/6_eco_$$pass.odb; \
 		after=$$(grep "^after:" $(ECO_REPORTS)/eco_$$pass.rpt) || { echo "eco: pass $$pass wrote no figures after"; exit 1; }; \
@@ -105,6 +113,8 @@ eco: final
 			REPORT=$(ECO_REPORTS)/eco_loads.rpt $(ECO_ENV) \
 			$(OPENROAD) flow/scripts/eco_loads.tcl > $(ECO_LOGS)/eco_loads.log 2>&1 \
 			|| { tail -30 $(ECO_LOGS)/eco_loads.log; exit 1; }; \
+		OPENROAD="$(OPENROAD)" $(ECO_ENV) flow/scripts/eco_route.sh $(ECO_RESULTS)/6_eco_loads_grt.odb \
+			$(ECO_RESULTS)/6_eco_loads.odb $(ECO_REPORTS)/eco_loads.rpt $(ECO_LOGS)/eco_loads || exit 1; \
 		{ echo "load buffers"; cat $(ECO_REPORTS)/eco_loads.rpt; } | tee -a $(ECO_REPORTS)/eco.rpt; \
 		input=$(ECO_RESULTS)/6_eco_loads.odb; \
 		grep -Eq "$(ECO_CLEAN)" $(ECO_REPORTS)/eco_loads.rpt || { echo "eco: misses left after the load buffers"; exit 1; }; \

@@ -9,7 +9,7 @@ MACRO_MODELS := $(wildcard tb/macros/*.v)
 PYTEST := PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider
 
 .PHONY: density-map ci model vectors unit fourstate bench mutants coverage early signoff-early signoff \
-	rc-fit rc-correlation rc-correlation-bad rc-probe \
+	rc-fit rc-correlation rc-correlation-bad rc-probe eco-route-cases \
 	scan-sim scan-sim-bad
 
 # Reference model against the published vectors, and the bench's vector files
@@ -51,6 +51,31 @@ coverage:
 
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
+
+# The ECO's routing step (eco_route.sh) against a stand-in router: a stop
+# with DRT-1231 is routed again with the named pin's net, and a stop that
+# persists, another error or an unreadable DRT-1231 line fails the step.
+ECO_CASE_DIR := $(BUILD_DIR)/eco_route_cases
+eco-route-cases:
+	rm -rf $(ECO_CASE_DIR)
+	mkdir -p $(ECO_CASE_DIR)
+	touch $(ECO_CASE_DIR)/grt.odb
+	set -u; cd $(ECO_CASE_DIR); \
+	for case in once always other garbled; do \
+		: > $$case.rpt; : > $$case.calls; \
+		if STUB_CASE=$$case STUB_CALLS=$$PWD/$$case.calls OPENROAD=$(PROJECT_DIR)/tests/cases/eco_route_stub.sh \
+			$(PROJECT_DIR)/flow/scripts/eco_route.sh grt.odb out.odb $$case.rpt $$case > $$case.out 2>&1; \
+		then rc=0; else rc=1; fi; \
+		calls=$$(wc -l < $$case.calls); \
+		echo "$$case: exit $$rc after $$calls attempts"; \
+		case $$case in \
+		once) [ $$rc = 0 ] && [ $$calls = 2 ] && grep -q "^after:" $$case.rpt \
+			&& grep -q "^route attempt 1 stopped with DRT-1231 on: u_config" $$case.rpt || exit 1 ;; \
+		always) [ $$rc = 1 ] && [ $$calls = 3 ] && grep -q "stopped in all 3 attempts" $$case.out || exit 1 ;; \
+		other|garbled) [ $$rc = 1 ] && [ $$calls = 1 ] || exit 1 ;; \
+		esac; \
+	done
+	echo "eco-route-cases: routed again after one stop, failed the three bad cases, as it must"
 
 # Landing checks, as .ci/run calls them
 ci:

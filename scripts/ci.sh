@@ -7,7 +7,7 @@
 set -u
 
 simulation=(model unit fourstate bench mutants coverage)
-flow=(place vt-share check-floorplan signoff-early check-floorplan-bad place-checks-bad vt-share-bad)
+flow=(place vt-share check-floorplan signoff-early check-floorplan-bad place-checks-bad vt-share-bad eco-route-cases)
 if [ $# -gt 0 ]; then
     simulation=()
     flow=("$@")

@@ -4,7 +4,9 @@
 # openroad -no_init -exit flow/scripts/eco.tcl with ODB, SPEF (extract.tcl's),
 # OUTPUT_ODB,
 # REPORT, PLATFORM_DIR, PLATFORM_OUT and FLOW_DIR set; CLOCK_ECO=1 also
-# makes it the clock pass (eco_clock.tcl, no other repair).
+# makes it the clock pass (eco_clock.tcl, no other repair). A timing pass
+# ends after global routing and writes OUTPUT_ODB's root with _grt.odb;
+# eco_route.sh routes it and writes OUTPUT_ODB.
 
 set platform $::env(PLATFORM_DIR)
 
@@ -128,33 +130,11 @@ foreach net $touched {
 lappend ::report_lines "nets rerouted: [llength $touched]"
 puts "eco: [llength $touched] nets to reroute"
 
-# Incremental routing
+# Global routing of those nets. Detailed routing, fill and the figures after
+# the pass follow in eco_route.tcl, run by eco_route.sh, which starts it
+# again from this database if the router stops (DRT-1231).
 global_route -end_incremental
-detailed_route -output_drc [file rootname $::env(OUTPUT_ODB)]_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [detailed_route_num_drvs]
-lappend ::report_lines "detailed route violations: $violations"
-
-# Fill and supplies
-filler_placement [read_list $::env(PLATFORM_OUT)/fill_cells.txt]
-global_connect
-check_placement
-
-# The fitted table sourced above lives in the database's technology. The
-# kit's resistances go back before writing, so that every extraction of the
-# ECO database, this one included, sees the values that sign-off uses.
-source $platform/setRC.tcl
-write_db $::env(OUTPUT_ODB)
-
-# Figures after the ECO, on a new extraction once the database is written
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef [file rootname $::env(OUTPUT_ODB)].spef
-write_spef $spef
-read_spef $spef
-report_state "after"
+write_db [file rootname $::env(OUTPUT_ODB)]_grt.odb
 set out [open $::env(REPORT) w]
 puts $out [join $::report_lines "\n"]
 close $out
-if { $violations > 0 } {
-  error "eco: $violations routing violations left"
-}

@@ -3,7 +3,8 @@
 #
 # openroad -no_init -exit flow/scripts/eco_loads.tcl with ODB, SPEF (the
 # last pass's extraction), OUTPUT_ODB, REPORT, PLATFORM_DIR, PLATFORM_OUT and
-# FLOW_DIR set.
+# FLOW_DIR set. It ends after global routing and writes OUTPUT_ODB's root
+# with _grt.odb; eco_route.sh routes it and writes OUTPUT_ODB.
 #
 # The ECO pass repairs slew with repair_design, which estimates the wires
 # instead of reading the extraction. A long net whose extracted edge is a
@@ -166,26 +167,10 @@ foreach net $nets {
   }
 }
 lappend ::report_lines "nets rerouted: [llength $nets]"
+# Detailed routing, fill and the figures after it follow in eco_route.tcl,
+# run by eco_route.sh.
 global_route -end_incremental
-detailed_route -output_drc [file rootname $::env(OUTPUT_ODB)]_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [detailed_route_num_drvs]
-lappend ::report_lines "detailed route violations: $violations"
-
-filler_placement [read_list $::env(PLATFORM_OUT)/fill_cells.txt]
-global_connect
-check_placement
-source $platform/setRC.tcl
-write_db $::env(OUTPUT_ODB)
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef [file rootname $::env(OUTPUT_ODB)].spef
-write_spef $spef
-read_spef $spef
-report_state "after"
+write_db [file rootname $::env(OUTPUT_ODB)]_grt.odb
 set out [open $::env(REPORT) w]
 puts $out [join $::report_lines "\n"]
 close $out
-if { $violations > 0 } {
-  error "eco_loads: $violations routing violations left"
-}
