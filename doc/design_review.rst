@@ -199,4 +199,6 @@ A check that has not run yet is marked planned.
        it.
      - ``make clock-arrivals`` in release-4: 68.4 ps, a miss, open in
        ``signoff/pending``; ``clock_arrivals.tcl`` in eco-clock-1 (stage
-       restart of the ECO on release-4's routed database): 55.1 ps
+       restart of the ECO on release-4's routed database): 55.1 ps; by
+       hand and by ``make clock-arrivals`` on the final database of clean
+       run release-8: 50.5 ps, a pass (no release made from it)

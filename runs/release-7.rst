@@ -67,6 +67,6 @@ twice (see the specification, Clock trees), and release-4's routed
 database never did. The clock pass routes nothing, so the stop is in the
 timing pass's reroute of the nets it touched. The stock-flow note for this
 error is to destroy the wires of the nets on the named pin as well and to
-route again; the ECO script does not do that yet, and it was neither
-written nor run in this session. Until it is, the new step before global
+route again; the ECO script did not do that when this run was made
+(609a92d adds it, run release-8). Until it is, the new step before global
 routing cannot finish a clean run, though it meets the RC figure.

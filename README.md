@@ -152,10 +152,20 @@ random simulation instead of a proof.
   (+11.3 ps at global route, +6.5 ps extracted, 4.8 ps apart; mean 0.96%,
   95th percentile 2.33%), but its ECO's incremental detailed route
   stopped with DRT-1231 on `u_config.tweak_key_high[45]`'s `SE` pin, as
-  in release-5, so it reached no sign-off. Main keeps the change; the ECO
-  does not yet destroy and reroute the wires of a pin that DRT-1231
-  names. A register stage in either path would change the RTL after
-  its freeze. The specification (RC table and fanout) has the runs and
+  in release-5, so it reached no sign-off. Since 609a92d each ECO pass
+  routes in a session of its own and, after such a stop, routes again
+  with the wires of the named pin's net taken away. Clean run
+  `release-8` of 609a92d (`runs/release-8.rst`) repeated release-7 up to
+  that stop, routed the pass clean on the second attempt, and met the
+  same three figures (4.8 ps). Its ECO ended with no slew or
+  capacitance miss, setup +7.4 ps and hold +11.8 ps on its own
+  extraction, after three route sessions and a load buffer (3 h 5 min).
+  Its sign-off run failed only `rebuilt`, since the Liberty
+  models it built differ from release 1.1's (setup +7.4 ps, hold
+  +12.3 ps). Its RC correlation and clock-arrival steps passed, and
+  it was stopped in the path-reports step, so it has no sign-off, no views were committed from it
+  and no release was made. A register stage in either path would change
+  the RTL after its freeze. The specification (RC table and fanout) has the runs and
   probes.
 - Register skew of core_clk at SS is 68.4 ps in release 1.1 against the
   60 ps aim (`signoff/pending`; 74.8 ps in release-3, 57.9 ps in release
@@ -165,14 +175,27 @@ random simulation instead of a proof.
   the aim on the extraction: run `eco-clock-1`, a stage restart of the ECO on
   release-4's routed database, gives 55.1 ps at SS (`make clock-arrivals`
   passes), 47.4 ps at TT and 43.7 ps at FF, with sign-off failing only
-  `rebuilt` on its new views. No clean run of that flow has been made, so the item
-  stays open for the release.
+  `rebuilt` on its new views. On the final database of clean run
+  `release-8`, `clock_arrivals.tcl` by hand gives 50.5 ps at SS, 43.4 ps
+  at TT and 40.3 ps at FF, and its `make clock-arrivals` step passed on
+  it. No release has been made from it, so the item stays open for the
+  release.
 - The released Liberty models come from release-4 itself, so that run's
   own sign-off run found them changed (`rebuilt` failed, as it must when
   views change). A second clean run of 23ddb2f, which would compare equal
   views, was not made. Main's clock pass swaps clock cells, so main now
   builds views that differ from the released ones, and a new release
   needs a clean run of main.
+- The ECO stage took 3 hours 5 minutes in `release-8`, so a clean
+  `make signoff` runs about 6 hours. Each incremental detailed route
+  walks the whole die in its first iteration (14 to 20 minutes), the
+  DRT-1231 stop costs a route attempt (38 minutes), and a second timing
+  pass cannot mend slew misses that the first leaves: the pass reads the
+  extraction and estimates nothing, so its slew repair judges the nets it
+  changes with wire load models, which the kit does not define
+  (`EST-0027`; pass 2 changed no cell for its 2 misses). Going to the load
+  buffers once setup and hold are met would save that pass; it is not
+  made, so that a clean run of main repeats `release-8`.
 - `scan_en` reaches its `SE` pins through chains of repair buffers: the
   flow's constraints false-path its setup (it is static in the
   functional modes), so repair split the net at 32 loads without any
@@ -225,21 +248,27 @@ mutants (`make mutants`) and line and branch coverage (`make coverage`).
 The flow group runs synthesis to global placement with the placement checks
 in every mode (`make place`), the SLVT share (`make vt-share`), the floorplan
 and scan check (`make check-floorplan`), the early sign-off on the placed
-database (`make signoff-early`), and the three `*-bad` targets, which show the
-project's placement, floorplan and SLVT checks failing on a bad input. It
+database (`make signoff-early`), the three `*-bad` targets, which show the
+project's placement, floorplan and SLVT checks failing on a bad input, and
+`make eco-route-cases`, which plays the router's stops to the ECO's routing
+step with a stand-in router. It
 ends with a line `ci: N passed, N failed`, and fails when a step leaves no
 result. On a clean clone of ef1af6c with an empty HOME and 8 threads it
 took 16.5 minutes (30 minutes on 4 threads with every step in one line at
-1c4204c), against the aim of 20.
+1c4204c), against the aim of 20. On 609a92d with 4 threads, beside an ECO
+detailed route on 10, it took 23 minutes (`ci: 14 passed, 0 failed`).
 
 Sign-off, outside CI because it takes hours:
 
     make signoff
 
 It builds the design from a clean checkout to GDS and through the ECO stage
-(`make eco`, which repeats its pass on its own output while a slew,
-capacitance, setup or hold miss is left, up to two passes, and then
-buffers the loads that extraction still finds slow) and then
+(`make eco`, which starts with a clock pass, repeats its timing pass on
+its own output while a slew, capacitance, setup or hold miss is left, up
+to two passes, and then buffers the loads that extraction still finds
+slow; each timing pass is routed in a session of its own by
+`flow/scripts/eco_route.sh`, which routes again from the pass's global
+route when the router stops with DRT-1231) and then
 runs, in order: the hand-off views that need only the
 routed database (`make handoff-views`), which sign-off compares with the
 released ones in `handoff/`, `signoff run signoff/auriga_cep.toml`
