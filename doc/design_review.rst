@@ -172,7 +172,9 @@ A check that has not run yet is marked planned.
        earliest arrival after the port at SS and FF, and fails where no
        path from it is timed (``make path-reports-bad``, on func).
      - shift timing of sign-off (+844.1 ps from ``scan_en`` at SS) and
-       ``make path-reports`` in release-3
+       ``make path-reports`` in release-3; in release-8, the run of
+       release 1.2, +878.2 ps at SS and a latest arrival of 3,132.5 ps
+       after the port
    * - H2
      - moderate
      - The placer packed the 219 west pins into 36 µm of a 146 µm edge,
@@ -182,7 +184,8 @@ A check that has not run yet is marked planned.
        handshake, reset and clock beside it, spread at 8 M4 tracks over
        the stretch of edge that faces its port registers.
      - placement comparison in pins-1 (every port group above 80 ps of
-       setup slack), and the pin table of release-3
+       setup slack), and the pin table of release-3, which release-4 and
+       release-8 wrote again unchanged
    * - H3
      - minor
      - The register skew of ``core_clk`` at SS met its 60 ps aim by only
@@ -195,10 +198,11 @@ A check that has not run yet is marked planned.
        reads 68.4 ps, now set by gated branches that come out later routed
        than estimated. The ECO now starts with a clock pass that swaps the
        clock buffers of late gated branches to SLVT on the extraction
-       (``eco_clock.tcl``). The item stays open until a clean run carries
-       it.
+       (``eco_clock.tcl``). Clean run release-8, the run of release 1.2,
+       carries it.
      - ``make clock-arrivals`` in release-4: 68.4 ps, a miss, open in
        ``signoff/pending``; ``clock_arrivals.tcl`` in eco-clock-1 (stage
        restart of the ECO on release-4's routed database): 55.1 ps; by
        hand and by ``make clock-arrivals`` on the final database of clean
-       run release-8: 50.5 ps, a pass (no release made from it)
+       run release-8: 50.5 ps, a pass; release 1.2 (2097fa5) is made from
+       that run

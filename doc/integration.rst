@@ -37,19 +37,19 @@ uncertainty on both clocks. Scan shift runs both clocks at 100 MHz.
 
 The chip balances its clocks against the block's insertion delay, the mean
 arrival at the block's registers from its clock pin. The table gives it
-per corner with the extracted parasitics of run release-4
-(``clock_arrivals.tcl``), with the spread of the registers' arrivals and
-the SRAM clocks, which arrive early on purpose.
+per corner with the extracted parasitics of run release-8
+(``clock_arrivals.tcl``, ``make clock-arrivals``), with the spread of the
+registers' arrivals and the SRAM clocks, which arrive early on purpose.
 
 ============  ======  ===============  =================  =======  =================
 clock         corner  insertion delay  register arrivals  spread   SRAM clock pins
 ============  ======  ===============  =================  =======  =================
-``core_clk``  SS      341.7 ps         313.5 to 381.9 ps  68.4 ps  231.7 to 250.6 ps
-              TT      257.8 ps         237.7 to 285.1 ps  47.4 ps  176.8 to 192.3 ps
-              FF      209.7 ps         193.4 to 237.0 ps  43.7 ps  142.1 to 158.7 ps
-``fab_clk``   SS      189.7 ps         180.4 to 197.2 ps  16.8 ps  83.3 to 83.7 ps
-              TT      139.8 ps         132.6 to 146.3 ps  13.7 ps  60.4 to 61.4 ps
-              FF      111.3 ps         105.2 to 117.3 ps  12.1 ps  47.2 to 48.7 ps
+``core_clk``  SS      332.5 ps         311.8 to 362.4 ps  50.5 ps  219.6 to 240.0 ps
+              TT      251.8 ps         235.9 to 279.3 ps  43.4 ps  167.8 to 185.9 ps
+              FF      206.0 ps         191.5 to 231.8 ps  40.3 ps  138.0 to 155.1 ps
+``fab_clk``   SS      186.4 ps         180.4 to 192.7 ps  12.3 ps  83.4 to 84.0 ps
+              TT      138.0 ps         132.6 to 143.7 ps  11.1 ps  60.5 to 61.6 ps
+              FF      110.4 ps         105.2 to 116.0 ps  10.8 ps  47.2 to 48.8 ps
 ============  ======  ===============  =================  =======  =================
 
 
@@ -135,7 +135,7 @@ and on M5 on the south edge. Inside the block M2 to M7
 carry signals and M8 and M9 carry power, so the chip cannot route over the
 block. Every pin with its side, layer and position is listed in the pin
 table below, which ``make handoff`` writes from the routed database
-(runs release-3 and release-4 wrote the same table). The abstract LEF gives the same pins with their shapes.
+(runs release-3, release-4 and release-8 wrote the same table). The abstract LEF gives the same pins with their shapes.
 
 .. include:: ../handoff/auriga_cep_pins.rst
 
@@ -164,7 +164,7 @@ of each flop, and the set-up and load procedures.
 ``scan_en`` is timed in shift only, against both clocks at 10 ns with its
 3 ns port budget; func and capture hold it at 0. After it changes at the
 port it settles at every ``SE`` pin within the times below, measured on
-the extracted ECO database of run release-4 (``make path-reports``, 8,172
+the extracted ECO database of run release-8 (``make path-reports``, 8,172
 timed endpoints). The tester must let it settle for the latest time
 before the first clock edge that relies on it, in particular before the
 launch edge of a launch-off-capture pattern.
@@ -173,15 +173,15 @@ launch edge of a launch-off-capture pattern.
 corner  latest arrival      earliest arrival    worst setup slack    worst hold slack
         after the port      after the port      in shift             in shift
 ======  ==================  ==================  ===================  ===================
-SS      3,135.1 ps          278.3 ps            +869.8 ps            +120.9 ps
-FF      1,727.8 ps          140.1 ps            +2,252.8 ps          +24.2 ps
+SS      3,132.5 ps          278.7 ps            +878.2 ps            +120.6 ps
+FF      1,726.8 ps          140.6 ps            +2,259.2 ps          +25.5 ps
 ======  ==================  ==================  ===================  ===================
 
 The latest arrival is at ``u_efifo.u_write_sync.stage1[1]``. The network
 is a chain of repair buffers, not a balanced tree (22 in series on the
 path to ``scan_out[0]`` in release-3; see Open items), so it is slow.
-The worst setup slack from ``scan_en`` in shift is +869.8 ps at SS
-(release-4).
+The worst setup slack from ``scan_en`` in shift is +878.2 ps at SS
+(release-8).
 
 
 Reading the egress
@@ -244,12 +244,12 @@ two 64x256 key SRAMs                           2 x 3 mW                      spe
                                                                              limits
 two 128x64 FIFO register files                 2 x 2 mW                      specification's
                                                                              limits
-whole block, typical corner, workload          79.6 mW                       release-4
-of which the eight macros                      56.1 mW (estimate)            release-4
-of which standard cells                        23.5 mW, clock tree 7.9 mW    release-4
-leakage, typical corner                        1.10 mW                       release-4
-worst static drop, VDD                         2.18% (15.2 mV)               release-4
-worst static drop, VSS                         1.71% (12 mV)                 release-4
+whole block, typical corner, workload          79.7 mW                       release-8
+of which the eight macros                      56.1 mW (estimate)            release-8
+of which standard cells                        23.6 mW, clock tree 8.0 mW    release-8
+leakage, typical corner                        1.10 mW                       release-8
+worst static drop, VDD                         2.18% (15.3 mV)               release-8
+worst static drop, VSS                         1.71% (12.0 mV)               release-8
 =============================================  ============================  ===================
 
 Sign-off measured the whole block at 1.1 GHz with the activity of the
@@ -304,21 +304,18 @@ the shift models only: shift times it, and func holds it at 0.
 Open items
 ----------
 
-- The register spread of ``core_clk`` is 68.4 ps at SS in release-4,
-  against the project's 60 ps aim (74.8 ps in release-3), and it stands
-  in ``signoff/pending``. The insertion delays above are measured, so the
-  parent can balance against them; the spread comes out of the block's
-  own setup and hold, which sign-off passes.
-- Hold inside the block is +11.2 ps at FF (release-4), on a path from
-  the packer's bypass write data into the tweak unit. Flat timing in the
-  parent reads hold 4 to 6 ps worse, so about +5 ps is left there.
-- ``scan_en`` settles slowly (3.2 ns at SS) because its network is a chain
+- Hold inside the block is +12.3 ps at FF (release-8), on a path in the
+  fab output from ``u_fab.packet_tuser[8]`` to ``u_fab.m_axis_tuser[0]``
+  (+12.7 ps on core_clk, in the egress writer). Flat timing in the
+  parent reads hold 4 to 6 ps worse, so about +6 ps is left there.
+- ``scan_en`` settles slowly (3.1 ns at SS) because its network is a chain
   of buffers; the shift budget holds it.
 - Eight blocks at N = 1 carry 80.5 Gb/s, half of the DPU's 160 Gb/s. N = 2
   needs a larger outline and a new run.
 - The SRAM timing and power rest on typical-only views and are estimates.
-- The Liberty models in ``handoff/`` were written by release-4, which
-  found them changed from release-3 (the clock tree moved); the LEF and
-  pin table are unchanged. ``signoff run --release`` on release-4's build
-  with the views committed (23ddb2f) compares each of the eight with the
-  fresh build.
+- The views in ``handoff/`` were written by release-8, the run of release
+  1.2. Its sign-off run, run again on its build with the views committed
+  (942df58), and ``signoff run --release`` from the release commit
+  (2097fa5) each found all eight equal to the fresh build. The LEF and
+  pin table are release 1.1's; the Liberty models changed with the clock
+  pass and the driver swaps.

@@ -1,6 +1,120 @@
 Release notes of the sector packer
 ==================================
 
+Release 1.2
+-----------
+
+Release 1.2 of ``auriga_cep`` is commit 2097fa5 of main. Its RTL is
+release 1.0's, frozen at f5327c2. Run ``release-8`` built it with a clean
+``make signoff`` of 609a92d on 10 threads, from a fresh clone with no
+build folder (``runs/release-8.rst``). The flow ran in one go from
+synthesis to the ECO's GDS (15:10 to 20:12 UTC on 28 December, 5 hours
+2 minutes). 942df58 adds the six Liberty models and the sign-off record
+that release-8 wrote (its LEF and pin table equal release 1.1's), and
+2097fa5 empties ``signoff/pending``; neither changes the flow. The run's
+own sign-off steps were stopped in path-reports to land the work, so the
+13 steps of ``make signoff`` were run again from a checkout of 942df58 on
+the same build folder, and the release verdict was taken from a clean
+checkout of 2097fa5 on that build. No second clean run of the release
+commit was made. The commits after 2097fa5 change only documents and run
+records.
+
+What changed from 1.1, and why:
+
+==========================================  ==========================================
+change                                      why
+==========================================  ==========================================
+before global routing, after the launch-    release 1.1's routed, extracted WNS lay
+flop swap, each combinational cell of       20.3 ps from the global-route estimate
+size 5 or less with under 200 ps of setup   (limit 20 ps), through weak buffers on
+slack whose net has 16 or more loads or     wide and long nets: the packer's ready
+spans more than 80 µm becomes the           chain into the ingress load enable and
+smallest cell of its family and Vt with     the round unit's valid flag into its
+at least twice the drive (e51626f)          state register
+global-route setup margin 5 ps instead of   repair stops at the margin, so a higher
+15 ps (241a5ca)                             margin only raised the estimate above
+                                            the extraction
+the ECO starts with a clock pass: the       release 1.1's core_clk register spread
+clock buffers of late gated branches        at SS was 68.4 ps against the 60 ps aim,
+become their SLVT variants on the routed    set by gated branches that come out
+design's own extraction, with no            later extracted than on the estimate
+rerouting (f37b179, 7b80165)                that levelled them
+each ECO pass routes in a session of its    the incremental detailed route of
+own, and starts again from its global       release-5 and release-7 stopped with
+route when the router stops with            DRT-1231 on a pin of a cell that the
+DRT-1231: first with the wires of the       pass left alone
+nets on the named pins taken away, then
+with every signal wire (609a92d)
+==========================================  ==========================================
+
+Sign-off of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/auriga_cep.toml -D work=build/flow -D variant=eco
+--release -j 5 --out build/signoff/release`` on release-8's build, from a
+clean clone of 2097fa5 beside the lock, from 21:41 to about 22:21 UTC on
+28 December: ``SIGNOFF PASS auriga_cep: 31 passed; not applicable:
+frozen, antenna, levels``, with the lock 2 of 2, the rebuilt views 8 of 8
+and the record 18 of 18, and ``signoff/pending`` empty. Setup is +7.4 ps
+in func and capture at SS (+180.8 ps at TT) and +731.9 ps in shift, hold
++12.3 ps at FF, the static drop 2.18% on VDD and 1.71% on VSS, and DRC
+shows 0 violations in the judged rules.
+
+The 13 steps of ``make signoff``, run again with ``scripts/signoff.sh``
+from a checkout of 942df58 on release-8's build folder from 21:07 to 21:56 UTC,
+ended ``signoff steps: 13 passed, 0 failed``. The handoff-views step
+wrote the eight views byte for byte as the first pass of release-8 did,
+and the sign-off run inside it passed every check with them (``SIGNOFF
+PASS auriga_cep: 29 passed``, rebuilt 8 of 8). The RC correlation, on the
+routed database before the ECO: mean 0.96% (limit 5%), 95th percentile
+2.33% (limit 10%), WNS +11.3 ps at global route against +6.5 ps routed
+and extracted, 4.8 ps apart (limit 20 ps). The register spread of
+``core_clk`` at SS is 50.5 ps against the 60 ps aim (43.4 ps at TT,
+40.3 ps at FF). Both steps passed in the first pass of release-8 too. With
+``signoff/pending`` empty and every step passed, release 1.2 is signed
+off by the project's rule, which asks for the command's pass and every own
+script.
+
+Open items of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================  ===============================  ===================================
+item                            figure                           what limits it
+==============================  ===============================  ===================================
+views compared by a second      not made; the steps were run     a clean run takes about 6 hours,
+clean run of the release        again on release-8's build       5 of them to the ECO's GDS
+commit
+ECO length                      3 h 5 min in release-8: a        each incremental detailed route
+                                DRT-1231 stop cost a route       walks the whole die first; the
+                                attempt (38 min), and a second   second pass's slew repair judges
+                                pass (44 min) mended no slew     its nets with wire load models
+                                miss                             (EST-0027)
+``scan_en`` buffer tree         a chain of repair buffers,       the flow's constraints false-path
+                                3,132.5 ps latest arrival at     its setup, so repair split it at
+                                SS                               32 loads with no timing aim
+throughput of eight blocks      80.5 Gb/s against 160 Gb/s       N = 1 by the plan's rule; the
+                                                                 block owner's decision
+mutant survivors                4 (28 of 30 and 18 of 20         two need checks from inside the
+                                caught)                          design, which the bench rules
+                                                                 forbid
+DRC and LVS                     66 of 330 windows; LVS by        the kit has no device deck
+                                connectivity
+SRAM timing and power           typical-only views; estimates    the kit's macros
+==============================  ===============================  ===================================
+
+Rebuilding release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+From a fresh checkout of the release commit, ``make signoff NUM_CORES=10``
+builds the block and runs every sign-off step, and
+``signoff run signoff/auriga_cep.toml -D work=build/flow -D variant=eco
+--release -j 10 --out build/signoff/release`` gives the release verdict.
+Runs repeat exactly at a fixed thread count, so the thread count must be
+10 for the built views to equal those in ``handoff/``. Release-8 took
+5 hours 2 minutes to the ECO's GDS, 3 hours 5 minutes of it in the ECO,
+and the steps about one hour more.
+
+
 Release 1.1
 -----------
 

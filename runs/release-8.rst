@@ -2,14 +2,23 @@ Run release-8: the clean run of release 1.2
 ==========================================
 
 ``make signoff NUM_CORES=10`` on a fresh clone of commit 609a92d with no
-build folder, from 15:09:55 UTC on 28 December, in one go until it was
-stopped by hand at 20:47 UTC in its path-reports step, to land the work. The flow is
+build folder, from 15:09:55 UTC on 28 December, in one go to the ECO's GDS
+at 20:12, and through its sign-off steps until it was stopped by hand at
+20:47 UTC in its path-reports step, to land the work. The flow is
 release-7's (e51626f: the 5 ps global-route margin, the ECO clock pass,
 and the weak drivers of near-critical wide and long nets swapped to twice
 the drive before global routing) with one change in the ECO stage: each
 timing pass routes in a session of its own (``flow/scripts/eco_route.sh``
 and ``eco_route.tcl``) and starts again from the pass's global route when
 the router stops with DRT-1231.
+
+The build folder was kept. In a later session, 942df58 committed the views
+and the sign-off record that this run wrote, the 13 steps of ``make
+signoff`` ran again on the same build from a checkout of 942df58 (21:07 to
+21:56 UTC, ``signoff steps: 13 passed, 0 failed``), and 2097fa5, which
+empties ``signoff/pending``, took the release verdict on it (see Steps run
+again and Release run). The flow was not run again: every figure of the
+stages below is from the one run.
 
 Stages
 ------
@@ -61,6 +70,8 @@ sign-off steps             from 20:12: handoff-views passed (215 s);
                            rc-correlation, clock-arrivals and hold-loads
                            passed; stopped in path-reports at 20:47, so it and
                            image-units did not run
+steps run again            from 942df58 on the same build, 21:07 to 21:56:
+                           ``signoff steps: 13 passed, 0 failed``
 =========================  ==========================================================
 
 Global-route usage: M2 38.75%, M3 32.18%, M4 17.32%, M5 6.67%, M6 21.62%,
@@ -149,7 +160,129 @@ From the log::
     PASS  drc          3 of 3 items passed, 1170 s
     SIGNOFF FAIL auriga_cep (not signed off): 28 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, record
 
-The figures it wrote into ``runs/signoff.csv`` of the run's checkout (not
-committed): setup slack +7.4 ps and hold slack +12.3 ps, power 79.7 mW,
-cell area 7,300.64 µm², 433,072 µm of wire. Release-4's were +10.9 ps,
-+11.2 ps and 79.6 mW.
+The figures it wrote into ``runs/signoff.csv`` of the run's checkout,
+committed in 942df58: setup slack +7.4 ps and hold slack +12.3 ps, power
+79.7 mW, cell area 7,300.64 µm², 433,072 µm of wire. Release-4's were
++10.9 ps, +11.2 ps and 79.6 mW.
+
+Steps run again
+---------------
+
+942df58 commits the eight views from this run's ``build/handoff/`` (the
+six Liberty models changed; the LEF and pin table were equal already) and
+its ``runs/signoff.csv``. From a checkout of 942df58 in the run's own
+folder, ``NUM_CORES=10 scripts/signoff.sh`` with the 13 steps of ``make
+signoff`` ran on the same build, 21:07:37 to 21:56 UTC::
+
+    === signoff step handoff-views passed in 230 s
+    PASS  rebuilt      8 of 8 items passed, 2 s
+    SIGNOFF PASS auriga_cep: 29 passed; not applicable: lock, frozen, antenna, levels, record
+    ...
+    RC correlation passed
+    ...
+    signoff steps: 13 passed, 0 failed
+
+handoff-views wrote the eight views byte for byte as in the first pass
+(compared with ``cmp``), and the sign-off run wrote ``runs/signoff.csv``
+unchanged. The run's own folder lies beside no lock, so ``lock`` was not
+applicable there. rc-correlation and clock-arrivals gave the figures of
+the first pass (above).
+
+Release run
+-----------
+
+``signoff run signoff/auriga_cep.toml -D work=build/flow -D variant=eco
+--release -j 5 --out build/signoff/release`` on this run's build, from a
+clean clone of 2097fa5 beside the lock (its ``build`` a link to the run's
+build folder), 21:41 to about 22:21 UTC::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      8 of 8 items passed, 2 s
+    PASS  slack        60 of 60 items passed, 938 s
+    PASS  clocks       24 of 24 items passed, 1702 s
+    PASS  drc          3 of 3 items passed, 2180 s
+    PASS  mutants      2 of 2 items passed, 2362 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS auriga_cep: 31 passed; not applicable: frozen, antenna, levels
+
+``signoff/pending`` is empty in 2097fa5. The figures equal those of the
+sign-off run in the steps (setup +7.4 ps, hold +12.3 ps, 79.7 mW).
+
+Figures from the sign-off run
+-----------------------------
+
+================================  ==================================================
+figure                            value
+================================  ==================================================
+setup, func and capture           +7.4 ps at SS, +180.8 ps at TT, +244.3 ps at FF
+setup, shift                      +731.9 ps at SS
+hold, every mode                  +12.3 ps at FF, +20.5 ps at TT, +33.7 ps at SS
+placed cells                      51,443 (44,592 logic cells), 57.9% of the core
+SLVT share                        301 of 51,309 cells, 0.6% (``make vt-share-final``)
+wire                              433,072 µm, M2 114,625, M3 152,989, M4 74,609, M5
+                                  24,257, M6 64,933, M7 1,660; nothing above M7
+static drop                       VDD 2.18% (15.3 mV), VSS 1.71% (12.0 mV)
+power at TT, workload             79.7 mW: SRAMs 56.1 mW (estimate), standard cells
+                                  23.6 mW, clock 8.0 mW, leakage 1.10 mW
+clock slew                        37.5 ps worst at TT, limit 60 ps
+DRC                               0 in the judged rules on 66 of 330 windows; 42,790
+                                  markers in 16 rules that stock blocks break too
+================================  ==================================================
+
+Worst paths
+-----------
+
+From ``make path-reports`` (each net's fanout in the report):
+
+- Setup at SS in func and capture, core_clk: ``u_packer.write_left[1]``
+  to ``u_ingress.main_data[72]``, +7.4 ps, the packer's ready chain into
+  the ingress load enable, through two BUFx4 repair buffers with 24 and
+  32 loads (``place8439``, ``place8437``) that add 194 ps. fab_clk:
+  ``m_axis_tready`` to ``u_fab.m_axis_tdata[125]``, +66.1 ps.
+- Setup at SS in shift: the ``max_delay`` of the request crossing,
+  ``u_efifo.core_req`` to ``u_efifo.u_req_sync.stage1``, +731.9 ps;
+  from ``scan_en``, +878.2 ps (to ``scan_out[7]``).
+- Hold at FF in every mode: ``u_fab.packet_tuser[8]`` to
+  ``u_fab.m_axis_tuser[0]``, +12.3 ps, a scan hop (QN with 3 loads
+  straight to SI); on core_clk ``u_egress.entry_slot[113]`` to
+  ``u_egress.entry_status[490]``, +12.7 ps.
+- No net of more than 32 loads lies on the 1,000 worst func setup paths.
+
+``scan_en`` at SS: latest arrival 3,132.5 ps after the port (at
+``u_efifo.u_write_sync.stage1[1]``), earliest 278.7 ps; at FF 1,726.8 ps
+and 140.6 ps; worst hold from it in shift +25.5 ps at FF.
+
+Clock trees
+-----------
+
+Counted on the final database by a script outside the repository, walking
+each clock from its port through buffers and gates:
+
+==========  ========  ===========  ==============  ===================  =======
+clock       buffers   clock gates  dummy loads     insertion, SS (mean  spread
+                                   (inverters)     register arrival)    at SS
+==========  ========  ===========  ==============  ===================  =======
+core_clk    1,295     22           511             332.5 ps             50.5 ps
+fab_clk     78        1            30              186.4 ps             12.3 ps
+==========  ========  ===========  ==============  ===================  =======
+
+Of the buffers, 85 are SLVT cells from the ECO's clock pass (84 on
+core_clk, 1 on fab_clk), and one more SLVT buffer sits at the core_clk
+port. Port skew at SS: 10.1 ps on core_clk and 5.2 ps on fab_clk (sign-off,
+func).
+
+Hold buffers
+------------
+
+``make hold-loads`` on the final database: 1,071 hold buffers (753 after
+the tree, 110 at global route, 192 and 16 in the ECO's two timing
+passes), of which 770 feed logic, 298 feed scan inputs and 3 feed both.
+
+Picture
+-------
+
+``make image-units`` on the final database: ``runs/release-8-units.png``.
+The database after the tree is release-4's, so the placement by unit is
+release-4's; the later swaps, repairs and the ECO add or resize cells and
+move others only to legalise them.
+

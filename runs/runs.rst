@@ -443,7 +443,7 @@ includes taps and tie cells.
      - release-7.rst
    * - release-8
      - 609a92d
-     - clean ``make signoff NUM_CORES=10`` of release-7's flow with the ECO routing each pass in its own session and again after DRT-1231: same routed database and RC figures as release-7 (4.8 ps apart; mean 0.96%, 95th 2.33%); pass 1 stopped with DRT-1231 on the same pin, routed clean on the second attempt; pass 2 and one load buffer ended the ECO clean (3 h 5 min in all); sign-off run failed only ``rebuilt`` (setup +7.4 ps, hold +12.3 ps); rc-correlation and clock-arrivals steps passed (core_clk 50.5 ps at SS); stopped in path-reports, so no release
+     - clean ``make signoff NUM_CORES=10`` of release-7's flow with the ECO routing each pass in its own session and again after DRT-1231: same routed database and RC figures as release-7 (4.8 ps apart; mean 0.96%, 95th 2.33%); pass 1 stopped with DRT-1231 on the same pin, routed clean on the second attempt; pass 2 and one load buffer ended the ECO clean (3 h 5 min in all); sign-off run failed only ``rebuilt`` (setup +7.4 ps, hold +12.3 ps); rc-correlation and clock-arrivals steps passed (core_clk 50.5 ps at SS); stopped in path-reports. Its views committed (942df58), the 13 steps run again on its build: 13 passed, 0 failed; ``signoff run --release`` of 2097fa5 on its build: SIGNOFF PASS, 31 checks; the run of release 1.2
      - +7.4 (ECO's own extraction)
      - 0
      - +11.8 (ECO's own extraction)

@@ -10,9 +10,9 @@ slots and sector settings and are answered with status packets on egress. The
 block is implemented flat on ASAP7 with eight SRAM macros, through
 OpenROAD-flow-scripts with the hook scripts in `flow/`.
 
-![routed layout by unit](runs/release-4-units.png)
+![routed layout by unit](runs/release-8-units.png)
 
-The picture is the routed block of run `release-4` (one round unit),
+The picture is the routed block of run `release-8` (one round unit),
 with its standard cells coloured by unit (`make image-units`). Blocks
 enter on the west edge, whose pins run in bit order from y 58 to 142 µm,
 into the ingress stage and realigner, which sit beside the tweak unit.
@@ -25,59 +25,30 @@ flat netlist, so their unit is taken from the registers they connect to.
 
 ## Status
 
-Release 1.1 is commit 23ddb2f. Run `release-4` built it: a clean `make
-signoff NUM_CORES=10` of 6043ed3 from a fresh clone and an empty build
-folder, in one go (3 h 36 min, `runs/release-4.rst`). 23ddb2f adds the
-Liberty models and the sign-off record that release-4 wrote; the flow is
-6043ed3's. `signoff run --release` on release-4's build from a checkout
-of 23ddb2f gives **SIGNOFF PASS** (30 checks, the rebuilt views 8 of 8
-and the record 18 of 18 among them) in func, shift and capture at the
-slow, typical and fast corners. The project's own
-steps in the run ended `signoff steps: 10 passed, 3 failed`: the sign-off
-run inside `make signoff` failed only `rebuilt`, because the views it
-compares were still those of release-3; the RC correlation misses its
-WNS figure by 0.3 ps (20.3 ps between global route and extraction against
-20 ps; the mean and 95th percentile pass); and the register spread of
-core_clk at SS is 68.4 ps against its 60 ps aim. Both stand in
-`signoff/pending`. Release 1.1 is therefore **not signed off** by the
-project's rule, which asks for the command's pass and every own script.
+Release 1.2 is commit 2097fa5, and it is signed off: `signoff run
+--release` gives **SIGNOFF PASS** in func, shift and capture at the slow,
+typical and fast corners, and the project's own steps end `signoff steps:
+13 passed, 0 failed`, with both correlation figures met. Run `release-8`
+built it: a clean `make signoff NUM_CORES=10` of 609a92d from a fresh
+clone and an empty build folder, in one go from synthesis to the ECO's
+GDS (5 h 2 min, `runs/release-8.rst`). 942df58 adds the Liberty models
+and the sign-off record that release-8 wrote, and 2097fa5 empties
+`signoff/pending`; neither changes the flow. Release-8's own steps were
+stopped in path-reports, so the 13 steps were run again from a checkout
+of 942df58 on the same build folder, and the release verdict was taken
+from a clean checkout of 2097fa5 on that build (`SIGNOFF PASS auriga_cep: 31 passed`, the lock, the rebuilt views 8 of 8 and the record 18 of 18 among them). No
+second clean run of the release commit has been made.
 
-Release 1.1 changes from 1.0 (52fc501, run `release-2`): weak launch flops
-of near-critical paths become SDFHx2 before global routing; `scan_en` is
-timed in shift; each stream's pins lie in bit order over the stretch of
-edge that faces its port registers; the clock tree's branch buffers that
-the builder left across an SRAM are moved back beside their loads; the
-global-route margin is 15 ps; and the ECO stage can run a second pass and
-then buffer the loads that extraction still finds slow. The release
-notes (`doc/release_notes.rst`) give each change with its reason. An
-earlier build of 1.1 (b2fa5da, run `release-3`) was not a run in one go
-and is replaced.
-
-After release 1.1, main adds a clock pass at the start of the ECO stage
-(`flow/scripts/eco_clock.tcl`, commits f37b179 and 7b80165): on the routed
-design's own extraction, the clock buffers of late gated branches become
-their SLVT variants, which share pins and outline with the LVT cells, so
-nothing is routed again. Run `eco-clock-1` (`runs/eco-clock-1.rst`) ran
-that ECO stage on release-4's routed database, which a clean run of
-7b80165 repeats exactly; it is a stage restart, not a clean run, and no
-release was made from it. A trial of repeaters on long near-critical nets
-before global routing (run `release-5`, `runs/release-5.rst`) missed the
-RC figure by more than release-4 did, and on its routed database the
-ECO's incremental detailed route stopped with DRT-1231; the repeaters were
-taken out again.
-
-Three more attempts at the RC figure followed, none of them through
-sign-off, and each is recorded in `runs/`. Clean run `release-6` swapped
-the drivers of near-critical nets with 8 or more loads for stronger
-cells (BUFx10 for buffers of size 2 to 5, through a sort in the wrong
-order, instead of the smallest cell of twice the drive), which left nothing for the repair at global route to lift; the
-estimate there floated up, and the figure missed by 54.8 ps. Stage
-restarts from release-4's database after the tree (which a clean run
-writes byte for byte) then lowered the global-route margin from 15 to
-5 ps (`gr-margin-1`, 20.1 ps) and, on top of that, swapped the weak
-drivers of long near-critical nets (`gr-long-1`, 32.0 ps). The swaps were
-taken out again, so main's flow is release-4's with a 5 ps global-route
-margin (commit 241a5ca).
+Release 1.2 changes from 1.1 (23ddb2f, run `release-4`): before global
+routing, the weak drivers of near-critical nets with 16 or more loads or
+over 80 µm become cells of twice the drive; the global-route margin is
+5 ps; the ECO starts with a clock pass that swaps the clock buffers of
+late gated branches to SLVT; and each ECO pass routes in a session of its
+own and routes again after a DRT-1231 stop. The release notes
+(`doc/release_notes.rst`) give each change with its reason. The attempts
+that led to them (`release-5` to `release-7`, `gr-margin-1`, `gr-long-1`,
+`eco-clock-1`) are recorded in `runs/`, and the specification (RC table
+and fanout, Clock trees) sums them up.
 
 RTL freeze is declared at commit f5327c2, the last change to `rtl/`. The
 outline was frozen at RTL freeze and is drawn with a 3:2 die around the
@@ -85,30 +56,30 @@ frozen core area (`make outline`, `flow/outline.mk`): die
 219.078 x 146.070 µm (32,000.7 µm²), core 210.438 x 137.430 µm at 56.35%
 utilization.
 
-Figures come from `release-4`, the run of release 1.1, except where
+Figures come from `release-8`, the run of release 1.2, except where
 another run is named. Figures that involve the SRAMs rest on their
 typical-only Liberty views and are estimates.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core_clk 909 ps at SS, 5% OCV, 25 ps setup uncertainty | setup slack +10.9 ps in func and capture, +732.6 ps in shift, +174.9 ps at TT, extracted | `release-4` |
-| fab_clk 1.0 ns | included in the same figures | `release-4` |
-| hold at SS and FF, 8 ps uncertainty | hold slack +11.2 ps at FF (+29.8 ps at SS), against the aim of +8 ps at FF for flat timing in the parent | `release-4` |
-| scan shift at 100 MHz | shift mode timed at 10 ns, +732.6 ps, with `scan_en` timed too (latest arrival 3,135.1 ps after the port at SS, `make path-reports`); every chain shifts patterns in simulation on the routed netlist (`make scan-sim`, 7 x 1,090 and 1 x 511 flops) | `release-4` |
-| one granule every 14/N core cycles | 14.0 cycles with N = 1 | `release-4` (bench) |
+| core_clk 909 ps at SS, 5% OCV, 25 ps setup uncertainty | setup slack +7.4 ps in func and capture, +731.9 ps in shift, +180.8 ps at TT, extracted | `release-8` |
+| fab_clk 1.0 ns | included in the same figures | `release-8` |
+| hold at SS and FF, 8 ps uncertainty | hold slack +12.3 ps at FF (+33.7 ps at SS), against the aim of +8 ps at FF for flat timing in the parent | `release-8` |
+| scan shift at 100 MHz | shift mode timed at 10 ns, +731.9 ps, with `scan_en` timed too (latest arrival 3,132.5 ps after the port at SS, `make path-reports`); every chain shifts patterns in simulation on the routed netlist (`make scan-sim`, 7 x 1,090 and 1 x 511 flops) | `release-8` |
+| one granule every 14/N core cycles | 14.0 cycles with N = 1 | `release-8` (bench) |
 | latency at most 34 cycles, staging read to FIFO write | 33 cycles, asserted for every granule in every bench run | `release-2` (bench; RTL and bench unchanged) |
-| coverage: 90% of lines and branches | 100% of lines, 99.6% of branches | `release-4` |
-| about 50,000 placed instances | 51,387 placed cells with repair and the clock tree, 44,592 logic cells | `release-4` |
-| outline 3:2 at 56% utilization at RTL freeze, die area at most 32,100 µm² | die 219.078 x 146.070 µm (1.4998:1, 32,000.7 µm²), core 210.438 x 137.430 µm at 56.35% from the placed scan netlist; 57.8% after the tree and repair | `make outline`, `release-4` |
-| SLVT at most 25% of cells | 0.4% | `release-4` |
-| static IR drop at most 3% per rail | VDD 2.18% (15.2 mV), VSS 1.71% (12 mV), fed from bumps on 50 µm lattices | `release-4` |
-| signals on M2 to M7, M8 and M9 power only | no signal wire above M7 | `release-4` |
-| DRC and LVS | 0 violations in the rules that stock blocks keep (42,801 markers in 18 rules that stock blocks break too are not judged), on the 66 of 330 windows that sign-off draws; LVS by connectivity, since the kit has no device deck | `release-4` |
-| RC fit: 5% mean, 10% for 95% of the 1,000 worst paths | 1.81% mean, 3.39% at the 95th percentile, extracted with the kit's resistances | `release-4` |
-| routed, extracted WNS within 20 ps of global route | +15.1 ps estimated at global route, -5.3 ps extracted, 20.3 ps apart (miss, in `signoff/pending`; 14.5 ps in `release-3`) | `release-4` |
-| register skew of core_clk at SS, aim 60 ps | 68.4 ps (core_clk, miss, in `signoff/pending`; 74.8 ps in `release-3`), 16.8 ps (fab_clk), own script on the extracted design | `release-4` |
-| hold buffers, aim fewer than 1,500 | 1,016: 753 after the tree, 116 at global route, 147 in the ECO | `release-4` |
-| power (no target) | 79.6 mW at 1.1 GHz with the workload's activity, of which SRAMs 56.1 mW (estimate) | `release-4` |
+| coverage: 90% of lines and branches | 100% of lines, 99.6% of branches | `release-8` |
+| about 50,000 placed instances | 51,443 placed cells with repair and the clock tree, 44,592 logic cells | `release-8` |
+| outline 3:2 at 56% utilization at RTL freeze, die area at most 32,100 µm² | die 219.078 x 146.070 µm (1.4998:1, 32,000.7 µm²), core 210.438 x 137.430 µm at 56.35% from the placed scan netlist; 57.9% at the end | `make outline`, `release-8` |
+| SLVT at most 25% of cells | 0.6% (301 of 51,309 cells) | `release-8` |
+| static IR drop at most 3% per rail | VDD 2.18% (15.3 mV), VSS 1.71% (12.0 mV), fed from bumps on 50 µm lattices | `release-8` |
+| signals on M2 to M7, M8 and M9 power only | no signal wire above M7 | `release-8` |
+| DRC and LVS | 0 violations in the rules that stock blocks keep (42,790 markers in 16 rules that stock blocks break too are not judged), on the 66 of 330 windows that sign-off draws; LVS by connectivity, since the kit has no device deck | `release-8` |
+| RC fit: 5% mean, 10% for 95% of the 1,000 worst paths | 0.96% mean, 2.33% at the 95th percentile, extracted with the kit's resistances | `release-8` |
+| routed, extracted WNS within 20 ps of global route | +11.3 ps estimated at global route, +6.5 ps extracted, 4.8 ps apart | `release-8` |
+| register skew of core_clk at SS, aim 60 ps | 50.5 ps (core_clk; 43.4 ps at TT, 40.3 ps at FF), 12.3 ps (fab_clk), own script on the extracted design | `release-8` |
+| hold buffers, aim fewer than 1,500 | 1,071: 753 after the tree, 110 at global route, 208 in the ECO | `release-8` |
+| power (no target) | 79.7 mW at 1.1 GHz with the workload's activity, of which SRAMs 56.1 mW (estimate) | `release-8` |
 
 The runs are described in `runs/`, and `runs/runs.rst` has the table of
 all of them.
@@ -132,60 +103,11 @@ random simulation instead of a proof.
 
 ### Open
 
-- The RC correlation misses its WNS figure by 0.3 ps in release-4: +15.1
-  ps at global route against -5.3 ps extracted (`signoff/pending`). Two
-  families of paths lose 33 to 63 ps of slack between the estimate and
-  extraction, each through weak buffers: the packer's ready chain into
-  the ingress load enable (BUFx3 repair buffers that drive one load
-  115 to 122 µm away) and the round unit's valid flag into its state
-  register (BUFx2 and BUFx3 with 23 to 32 loads). Curing one family in a
-  run (`release-5`, `gr-long-1`) left the figure to the other; stronger
-  drivers on every wide net (`release-6`) lifted the estimate more than
-  the extraction. The figure compares the worst slack of two timings,
-  and the repair after global routing stops at its margin, so main now
-  runs a 5 ps margin; its stage restart `gr-margin-1` gave 20.1 ps. Both
-  families cured together (drivers of 16 or more loads and of long nets
-  to twice the drive) have been timed in place only: 8.2 ps on release-4
-  and 13.4 ps on gr-margin-1, with the extracted WNS above the estimate;
-  Clean run `release-7` (e51626f, `runs/release-7.rst`) made that
-  change in the flow and met all three figures on its routed database
-  (+11.3 ps at global route, +6.5 ps extracted, 4.8 ps apart; mean 0.96%,
-  95th percentile 2.33%), but its ECO's incremental detailed route
-  stopped with DRT-1231 on `u_config.tweak_key_high[45]`'s `SE` pin, as
-  in release-5, so it reached no sign-off. Since 609a92d each ECO pass
-  routes in a session of its own and, after such a stop, routes again
-  with the wires of the named pin's net taken away. Clean run
-  `release-8` of 609a92d (`runs/release-8.rst`) repeated release-7 up to
-  that stop, routed the pass clean on the second attempt, and met the
-  same three figures (4.8 ps). Its ECO ended with no slew or
-  capacitance miss, setup +7.4 ps and hold +11.8 ps on its own
-  extraction, after three route sessions and a load buffer (3 h 5 min).
-  Its sign-off run failed only `rebuilt`, since the Liberty
-  models it built differ from release 1.1's (setup +7.4 ps, hold
-  +12.3 ps). Its RC correlation and clock-arrival steps passed, and
-  it was stopped in the path-reports step, so it has no sign-off, no views were committed from it
-  and no release was made. A register stage in either path would change
-  the RTL after its freeze. The specification (RC table and fanout) has the runs and
-  probes.
-- Register skew of core_clk at SS is 68.4 ps in release 1.1 against the
-  60 ps aim (`signoff/pending`; 74.8 ps in release-3, 57.9 ps in release
-  1.0). The late end is the gated branches, which `balance_gates.tcl`
-  levels on placement parasitics and which come out up to about 25 ps
-  later routed and extracted at SS. Main's ECO clock pass brings it under
-  the aim on the extraction: run `eco-clock-1`, a stage restart of the ECO on
-  release-4's routed database, gives 55.1 ps at SS (`make clock-arrivals`
-  passes), 47.4 ps at TT and 43.7 ps at FF, with sign-off failing only
-  `rebuilt` on its new views. On the final database of clean run
-  `release-8`, `clock_arrivals.tcl` by hand gives 50.5 ps at SS, 43.4 ps
-  at TT and 40.3 ps at FF, and its `make clock-arrivals` step passed on
-  it. No release has been made from it, so the item stays open for the
-  release.
-- The released Liberty models come from release-4 itself, so that run's
-  own sign-off run found them changed (`rebuilt` failed, as it must when
-  views change). A second clean run of 23ddb2f, which would compare equal
-  views, was not made. Main's clock pass swaps clock cells, so main now
-  builds views that differ from the released ones, and a new release
-  needs a clean run of main.
+- The release views were written by release-8 itself, and its steps and
+  the release verdict were run again on its build from later commits
+  that change no flow file. A second clean run of the release commit,
+  which would rebuild the views from nothing and compare them, was not
+  made: it takes about 6 hours.
 - The ECO stage took 3 hours 5 minutes in `release-8`, so a clean
   `make signoff` runs about 6 hours. Each incremental detailed route
   walks the whole die in its first iteration (14 to 20 minutes), the
@@ -199,7 +121,7 @@ random simulation instead of a proof.
 - `scan_en` reaches its `SE` pins through chains of repair buffers: the
   flow's constraints false-path its setup (it is static in the
   functional modes), so repair split the net at 32 loads without any
-  timing aim. Its latest arrival after the port is 3,135.1 ps at SS,
+  timing aim. Its latest arrival after the port is 3,132.5 ps at SS,
   inside the shift budget; a balanced tree was not built.
 - Eight blocks at N = 1 carry 80.5 Gb/s against the DPU's 160 Gb/s. This
   follows the plan's rule for N and needs the block owner's decision.
@@ -210,6 +132,8 @@ random simulation instead of a proof.
 - DRC ran on 66 of the 330 windows that sign-off draws, and LVS traces
   connectivity only, because the kit has no device deck. Figures that
   involve the SRAMs rest on typical-only views and are estimates.
+- Hold inside the block is +12.3 ps at FF; flat timing in a parent reads
+  hold 4 to 6 ps worse, which leaves about +6 ps there.
 
 ## Layout of the repository
 
