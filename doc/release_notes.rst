@@ -11,7 +11,9 @@ build folder (``runs/release-8.rst``). The flow ran in one go from
 synthesis to the ECO's GDS (15:10 to 20:12 UTC on 28 December, 5 hours
 2 minutes). 942df58 adds the six Liberty models and the sign-off record
 that release-8 wrote (its LEF and pin table equal release 1.1's), and
-2097fa5 empties ``signoff/pending``; neither changes the flow. The run's
+2097fa5 empties ``signoff/pending``; neither changes the flow (``git diff
+609a92d 2097fa5`` touches only ``handoff/``, ``runs/``, ``doc/``, the README
+and ``signoff/pending``). The run's
 own sign-off steps were stopped in path-reports to land the work, so the
 13 steps of ``make signoff`` were run again from a checkout of 942df58 on
 the same build folder, and the release verdict was taken from a clean

@@ -18,7 +18,8 @@ signoff`` ran again on the same build from a checkout of 942df58 (21:07 to
 21:56 UTC, ``signoff steps: 13 passed, 0 failed``), and 2097fa5, which
 empties ``signoff/pending``, took the release verdict on it (see Steps run
 again and Release run). The flow was not run again: every figure of the
-stages below is from the one run.
+stages below is from the one run. ``git diff 609a92d 2097fa5`` touches
+only ``handoff/``, ``runs/``, ``doc/``, the README and ``signoff/pending``.
 
 Stages
 ------
