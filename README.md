@@ -181,6 +181,9 @@ result. On a clean clone of ef1af6c with an empty HOME and 8 threads it
 took 16.5 minutes (30 minutes on 4 threads with every step in one line at
 1c4204c), against the aim of 20. On 609a92d with 4 threads, beside an ECO
 detailed route on 10, it took 23 minutes (`ci: 14 passed, 0 failed`).
+On a clean clone of 936e777 with an empty HOME and 8 threads, alone on
+the machine, it took 21.7 minutes (`ci: 14 passed, 0 failed`), over the
+aim; synthesis to global placement (`make place`) took 18.5 of them.
 
 Sign-off, outside CI because it takes hours:
 
