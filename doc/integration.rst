@@ -25,12 +25,12 @@ clock           pin side   period                notes
 ==============  =========  ====================  ====================================
 
 The two clocks are asynchronous, and the block needs no phase or frequency
-relation between them. Only the FIFO's Gray pointers and its handshake
+relation between them beyond the reset lengths under Resets. Only the FIFO's Gray pointers and its handshake
 flags cross, through two-flop synchronizers inside the block, so the chip
 constraints should declare the two clocks asynchronous at this block. Both
 clocks must run through every reset, because the FIFO handshake that
-follows needs both sides. If ``fab_clk`` stops at another time, the egress
-stalls and the credit holds the engine back, with nothing lost.
+follows needs both sides. Either clock may stop outside a reset, and the
+block then waits with nothing lost.
 
 The block is timed with 25 ps of setup uncertainty and 8 ps of hold
 uncertainty on both clocks. Scan shift runs both clocks at 100 MHz.
@@ -61,7 +61,10 @@ reset            clock        minimum length       rule
 ===============  ===========  ===================  =====================================================
 ``core_rst_n``   core_clk     8 cycles (7.3 ns)    active low, asserted asynchronously, may be released
                                                    at any time, synchronized inside
-``fab_rst_n``    fab_clk      8 cycles (8 ns)      same
+``fab_rst_n``    fab_clk      8 fab_clk and 8      same
+                              core_clk cycles
+                              (8 ns at the rated
+                              clocks)
 ===============  ===========  ===================  =====================================================
 
 Each reset clears only its own domain, and the two can be used alone or

@@ -201,8 +201,11 @@ Configuration packets
    * - 0x04
      - status request
      - 1
-     - no effect; the status packet returns the flush timeout
+     - changes no key or setting and, like every configuration packet that
+       takes effect, closes the open sector; the status packet returns the
+       flush timeout
 
+An unknown opcode is answered with 0x06, whatever its length.
 A configuration packet with another opcode, or whose ``tlast`` does not
 fall on its last beat, is answered with an error status and has no other
 effect: it changes no key slot or setting and leaves the open sector open.
@@ -225,8 +228,11 @@ Sector settings
      - core cycles that an open packed sector waits for its next block
        before it closes
 
-The timer of the open sector starts when a block in it has been accepted
-whole (its ``tlast`` beat), and stops while the next block arrives. Key
+The timer of the open sector starts from the full timeout when the
+``tlast`` beat of a block that joined it moves at the port, also when that
+block is then rewound. It does not count while a data block arrives, from
+the move of its first beat to the move of its ``tlast``. Other packets do
+not stop it. Key
 slots and sector settings can only be written. Every key slot is invalid
 after a core reset.
 
@@ -334,8 +340,8 @@ status packet. The rest of its packet is taken and dropped.
 The checks of length range, key, fit and type are made on the first beat,
 in this order: type, length range, key, fit. A block that fails one of them
 changes nothing in the packer: the open sector stays open. A length
-mismatch is found at the end of the block, which is then removed from the
-open sector (rewound). If it was the only block there, the sector is
+mismatch is found on the beat that ends the block or passes its stated
+length, and the block is then removed from the open sector (rewound). If it was the only block there, the sector is
 discarded and never sent. An incompressible block in error frees its
 bypass buffer.
 
@@ -425,6 +431,7 @@ Where requests meet
    * - two configuration packets back to back
      - The second waits at ingress until the first has been written.
        ``s_axis_tready`` can take up to three beats of it before falling.
+       Packets behind the second are checked when the wait ends.
    * - a block in error behind an open sector
      - The error status can leave before the open sector. A rewound only
        block discards its sector.
@@ -443,8 +450,9 @@ Resets
 
 Both resets are active low and asynchronous. Each clears its own domain,
 and neither port accepts a transfer while the logic behind it is in reset.
-The clocks run during and after every reset. Each reset must be held for
-at least 8 cycles of its own clock.
+The clocks run during and after every reset. core_rst_n must be held for
+at least 8 core_clk cycles, and fab_rst_n for at least 8 fab_clk cycles and
+8 core_clk cycles.
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +469,9 @@ at least 8 cycles of its own clock.
        zero beats of kind 3 (aborted), each with the same slot and key, and
        ``tlast`` on beat 255. A beat that was already offered keeps its
        data. It then drops the rest of the FIFO. No egress packet that had
-       not started is sent.
+       not started is sent. The fab side sees the reset within 2 core_clk
+       and 6 fab_clk cycles of its start, and a packet whose first beat it
+       offers before then counts as started.
    * - ``fab_rst_n``
      - ``m_axis_tvalid`` is low from the first ``fab_clk`` edge in reset.
        The packet on egress is dropped.
@@ -477,4 +487,5 @@ at least 8 cycles of its own clock.
 
 After ``fab_rst_n`` is released, egress resumes once the FIFO handshake
 has passed both ways and the core side has dropped the granules still in
-its pipeline, about 40 core cycles after a reset of the minimum length.
+its pipeline, at most 60 core cycles after the release of a reset of the
+minimum length, at the rated clocks.
