@@ -70,7 +70,7 @@ coverage-n2:
 	signoff run $(SIGNOFF_CONFIG_N2) --only coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/coverage_n2
 
 signoff-early:
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early_$(LEVEL)
 
 # The ECO's routing step (eco_route.sh) against a stand-in router: a stop
 # with DRT-1231 is routed again with the named pin's net, and a stop that
