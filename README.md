@@ -223,38 +223,23 @@ The test command, which CI runs:
 
     make ci
 
-It runs two groups of steps side by side, each in order. The simulation
-group runs the model tests (`make model`), the AES unit benches
-(`make unit`), the four-state simulation at both levels (`make fourstate`
-and `make fourstate-n2`), the bench through sign-off at both levels
-(`make bench` and `make bench-n2`, which are `signoff run --only
-lock,design,bench` of `signoff/auriga_cep.toml` and
-`signoff/auriga_cep_n2.toml`), the mutants (`make mutants`) and line and
-branch coverage (`make coverage`).
-The flow group runs synthesis to global placement with the placement checks
-in every mode (`make place`), the SLVT share (`make vt-share`), the floorplan
-and scan check (`make check-floorplan`), the early sign-off on the placed
-database (`make signoff-early`), the three `*-bad` targets, which show the
-project's placement, floorplan and SLVT checks failing on a bad input, and
-`make eco-route-cases`, which plays the router's stops to the ECO's routing
-step with a stand-in router. It
-ends with a line `ci: N passed, N failed`, and fails when a step leaves no
-result. On a clean clone of ef1af6c with an empty HOME and 8 threads it
-took 16.5 minutes (30 minutes on 4 threads with every step in one line at
-1c4204c), against the aim of 20. On 609a92d with 4 threads, beside an ECO
-detailed route on 10, it took 23 minutes (`ci: 14 passed, 0 failed`).
-On a clean clone of 936e777 with an empty HOME and 8 threads, alone on
-the machine, it took 21.7 minutes (`ci: 14 passed, 0 failed`), over the
-aim; synthesis to global placement (`make place`) took 18.5 of them.
-The flow group sets the length of CI. The simulation group now runs on
-three cores (`SIGNOFF_JOBS=3`) and the flow group on the others
-(`NUM_CORES` is the machine's cores less three, 12 on CI's 15). The
-simulation steps took 12.4 minutes one after another on three cores (run
-`bench-n2`). On a clean clone of add8609 with an empty HOME, alone on the
-machine, CI took 15.1 minutes (`ci: 16 passed, 0 failed`), of which
-`make place` on 12 threads took 11.
-`make mutants-n2` and `make coverage-n2` are left out of CI, because they
-would add 9 minutes and make the simulation group as long as the flow.
+It runs three groups of steps side by side, each in order, after the
+technology set-up (`make platform`). What each level gets:
+
+| group | auriga_cep | auriga_cep_n2 |
+|---|---|---|
+| simulation, 3 cores | model tests (`make model`), AES unit benches (`make unit`), four-state check (`make fourstate`), bench through sign-off (`make bench`, `signoff run --only lock,design,bench`), mutants (`make mutants`), line and branch coverage (`make coverage`) | four-state check (`make fourstate-n2`), bench through sign-off (`make bench-n2`) |
+| flow, half the other cores each | synthesis to global placement with the placement checks in every mode (`make place`), SLVT share (`make vt-share`), floorplan and scan check (`make check-floorplan`), early sign-off on the placed database (`make signoff-early`), the `*-bad` targets of the placement, floorplan and SLVT checks, and the ECO router's stops played with a stand-in router (`make eco-route-cases`) | synthesis to global placement with the placement checks in every mode and the early sign-off on its placed database (`make place signoff-early LEVEL=auriga_cep_n2`) |
+
+It ends with a line `ci: N passed, N failed`, and fails when a step fails
+or leaves no result. The derivative's mutants and coverage
+(`make mutants-n2`, `make coverage-n2`) are not run in CI, because they
+would add 9 minutes to the simulation group.
+On a clean clone of 5fac011, 6 threads for each flow group, beside other
+simulations on the machine, CI took 18.2 minutes: auriga_cep's flow group
+16 minutes (`make place` 13.7), the derivative's 18 (`make place` 16.4,
+early sign-off 1.6). The model step failed there only because that shell
+lacked `pytest`, which `.ci/run` installs, and then passed (58 tests).
 
 Sign-off, outside CI because it takes hours:
 
