@@ -67,8 +67,8 @@ module auriga_cep #(
     wire         blk_same_slot;
     wire         blk_end;
     wire         blk_error;
-    wire         blk_arriving;
     wire         close_req;
+    wire         timer_close;
     wire         status_push;
     wire [2:0]   status_code;
 
@@ -219,13 +219,14 @@ module auriga_cep #(
         .pk_header_busy   (pk_header_busy),
         .rl_flush_pending (rl_flush_pending),
         .oq_full          (oq_full),
+        .flush_timeout    (flush_timeout),
         .blk_start        (blk_start),
         .blk_kind         (blk_kind),
         .blk_same_slot    (blk_same_slot),
         .blk_end          (blk_end),
         .blk_error        (blk_error),
-        .blk_arriving     (blk_arriving),
         .close_req        (close_req),
+        .timer_close      (timer_close),
         .status_push      (status_push),
         .status_code      (status_code)
     );
@@ -260,10 +261,9 @@ module auriga_cep #(
         .blk_same_slot        (blk_same_slot),
         .blk_end              (blk_end),
         .blk_error            (blk_error),
-        .blk_arriving         (blk_arriving),
         .close_req            (close_req),
         .cfg_close_req        (cfg_close_req),
-        .flush_timeout        (flush_timeout),
+        .timer_close          (timer_close),
         .query_same_slot      (query_same_slot),
         .query_join_ok        (query_join_ok),
         .pk_open              (pk_open),

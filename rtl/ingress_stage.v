@@ -6,7 +6,10 @@
 // decision: it closes the open sector and decides again, rejects the packet,
 // or starts the block in the packer and realigner. We count kept bytes down
 // from the stated length, so a length mismatch is seen on the beat that ends or
-// overruns the block, and the rest of a rejected packet is dropped here.
+// overruns the block, and the rest of a rejected packet is dropped here. The
+// flush timer runs on the beats as they move at the port, and every packet
+// carries its gap since the last data block to its check, so an expiry closes
+// the open sector in port order however long a packet waits inside.
 module ingress_stage (
     input  wire         clk,
     input  wire         rst_n,
@@ -51,6 +54,7 @@ module ingress_stage (
     input  wire         pk_header_busy,
     input  wire         rl_flush_pending,
     input  wire         oq_full,
+    input  wire [23:0]  flush_timeout,
 
     // block commands to the packer
     output wire         blk_start,
@@ -58,8 +62,8 @@ module ingress_stage (
     output wire         blk_same_slot,
     output wire         blk_end,
     output wire         blk_error,
-    output wire         blk_arriving,
     output wire         close_req,
+    output reg          timer_close,
 
     // error status to the order queue
     output wire         status_push,
@@ -128,6 +132,78 @@ module ingress_stage (
             main_keep <= skid_valid ? skid_keep : s_axis_tkeep;
             main_user <= skid_valid ? skid_user : s_axis_tuser;
             main_last <= skid_valid ? skid_last : s_axis_tlast;
+        end
+    end
+
+    // Port view for the flush timer, one cycle behind the port
+    reg        moved;
+    reg        moved_last;
+    reg        moved_data;
+    reg        port_first;
+    reg        port_data;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            moved <= 1'b0;
+            port_first <= 1'b1;
+            port_data <= 1'b0;
+        end else begin
+            moved <= take;
+            if (moved)
+                port_first <= moved_last;
+            if (moved & port_first)
+                port_data <= moved_data;
+        end
+    end
+
+    always @(posedge clk) begin
+        moved_last <= s_axis_tlast;
+        moved_data <= (s_axis_tuser[1:0] == TYPE_DATA);
+    end
+
+    wire moved_first = moved & port_first;
+    wire arriving = (moved_first & moved_data) | (!port_first & port_data);
+    wire data_end = moved & moved_last & (port_first ? moved_data : port_data);
+
+    // Cycles since the last data tlast, held while a data block arrives
+    reg [23:0] gap;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            gap <= 24'd0;
+        else if (data_end)
+            gap <= 24'd0;
+        else if (!arriving & (gap != 24'hffffff))
+            gap <= gap + 24'd1;
+    end
+
+    // Gap of every packet not yet checked, in port order. The skid pair and
+    // the check register hold three beats, so three entries are enough.
+    reg [23:0] gap_first;
+    reg [23:0] gap_second;
+    reg [23:0] gap_third;
+    reg [1:0]  gap_count;
+    wire       gap_pop;
+    wire [1:0] gap_slot = gap_count - {1'b0, gap_pop};
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            gap_count <= 2'd0;
+        else
+            gap_count <= gap_slot + {1'b0, moved_first};
+    end
+
+    always @(posedge clk) begin
+        if (gap_pop) begin
+            gap_first <= gap_second;
+            gap_second <= gap_third;
+        end
+        if (moved_first) begin
+            case (gap_slot)
+                2'd0: gap_first <= gap;
+                2'd1: gap_second <= gap;
+                default: gap_third <= gap;
+            endcase
         end
     end
 
@@ -241,7 +317,8 @@ module ingress_stage (
     reg [2:0] next_code;
 
     wire key_ok = key_valid[pkt_key];
-    wire evaluate = check_valid & check_first & !decided & !pk_busy & !cfg_busy;
+    wire head_expired;
+    wire evaluate = check_valid & check_first & !decided & !pk_busy & !cfg_busy & !head_expired;
 
     always @* begin
         next_error = 1'b0;
@@ -320,7 +397,6 @@ module ingress_stage (
     assign blk_same_slot = decided_same_slot;
     assign blk_end = beat_valid & block_done;
     assign blk_error = mismatch;
-    assign blk_arriving = check_valid & check_first & (pkt_type == TYPE_DATA);
     assign close_req = check_valid & check_first & decided & act_close;
 
     assign cfg_valid = check_valid & ((check_first & decided & act_config & !cfg_hold) | (!check_first & in_config));
@@ -389,6 +465,42 @@ module ingress_stage (
     always @(posedge clk) begin
         if (beat_valid)
             remaining <= check_first ? first_remaining : remaining - count_wide;
+    end
+
+    // Flush timer
+    //
+    // The elapsed time adds the gaps of the data blocks rejected since the
+    // open sector's last block. A packet in the check register is judged on
+    // its own gap before its checks, and with no packet waiting we judge the
+    // live gap once the last data block has left the port and the packer.
+    reg [23:0] timer_base;
+
+    wire        head_waiting = check_valid & check_first;
+    wire [23:0] judged_gap = head_waiting ? gap_first : gap;
+    wire [24:0] elapsed = {1'b0, timer_base} + {1'b0, judged_gap};
+    wire        timer_on = pk_open & !cfg_busy & (flush_timeout != 24'd0);
+    wire        timer_reached = timer_on & (elapsed >= {1'b0, flush_timeout});
+    wire        ingress_idle = (gap_count == 2'd0) & !in_block & !in_config & !dropping & !arriving;
+
+    assign head_expired = head_waiting & !decided & timer_reached;
+    assign gap_pop = evaluate & !next_close;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            timer_base <= 24'd0;
+        else if (evaluate & (pkt_type == TYPE_DATA))
+            timer_base <= !next_error ? 24'd0 : (elapsed[24] ? 24'hffffff : elapsed[23:0]);
+    end
+
+    // The close request is registered. The head packet's checks wait on the
+    // unregistered expiry, so they never see a sector that is about to close.
+    // An ending configuration packet pushes first, since its status and the
+    // sector must not reach the order queue in one cycle.
+    always @(posedge clk) begin
+        if (!rst_n)
+            timer_close <= 1'b0;
+        else
+            timer_close <= head_expired | (!head_waiting & ingress_idle & timer_reached);
     end
 
 endmodule

@@ -5,8 +5,8 @@
 // next block is always checked against it. Granules from the realigner follow
 // two cycles later and are written at the write pointer, header granules go
 // into any cycle the realigner leaves free, and a closing sector is zero-filled
-// to granule 255 before it is pushed to the order queue. Closes, raw-sector
-// pushes and the flush timer run while the ingress holds the next packet.
+// to granule 255 before it is pushed to the order queue. Closes and raw-sector
+// pushes run while the ingress holds the next packet.
 module packer (
     input  wire         clk,
     input  wire         rst_n,
@@ -21,10 +21,9 @@ module packer (
     input  wire         blk_same_slot,
     input  wire         blk_end,
     input  wire         blk_error,
-    input  wire         blk_arriving,
     input  wire         close_req,
     input  wire         cfg_close_req,
-    input  wire [23:0]  flush_timeout,
+    input  wire         timer_close,
 
     // fit query on the packet fields
     output wire         query_same_slot,
@@ -89,11 +88,9 @@ module packer (
     reg        last_stage;
     reg        last_bypass;
 
-    // Close sequence and flush timer
+    // Close sequence
     reg [1:0]  state;
     reg [7:0]  fill_addr;
-    reg        timer_armed;
-    reg [23:0] timer_count;
 
     // Writer
     reg        write_bypass;
@@ -119,8 +116,6 @@ module packer (
     wire stage_pick = stage_busy[!last_stage] ? last_stage : !last_stage;
     wire bypass_pick = bypass_busy[!last_bypass] ? last_bypass : !last_bypass;
 
-    wire timer_expire = timer_armed & !blk_arriving & (timer_count == 24'd1);
-
     // Allocation next state, in the order start, end, close
     reg        current_valid_next;
     reg [47:0] current_slot_next;
@@ -137,8 +132,6 @@ module packer (
     reg [1:0]  bypass_busy_next;
     reg        close_now;
     reg        raw_done;
-    reg        arm;
-    reg        disarm;
 
     always @* begin
         current_valid_next = current_valid;
@@ -156,8 +149,6 @@ module packer (
         bypass_busy_next = bypass_busy;
         close_now = 1'b0;
         raw_done = 1'b0;
-        arm = 1'b0;
-        disarm = 1'b0;
 
         // buffers back from the dispatcher
         if (stage_release)
@@ -167,7 +158,6 @@ module packer (
 
         // block start
         if (blk_start) begin
-            disarm = 1'b1;
             block_raw_next = (blk_kind == KIND_RAW);
             block_new_next = (blk_kind == KIND_NEW);
             if (blk_kind == KIND_JOIN) begin
@@ -209,23 +199,18 @@ module packer (
                 end else begin
                     used_next = block_base_next;
                     block_count_next = block_count_next - 8'd1;
-                    arm = 1'b1;
                 end
             end else if (used_next >= 9'd255) begin
                 close_now = 1'b1;
-            end else begin
-                arm = 1'b1;
             end
         end
 
         // close by a later block, a configuration packet or the timer
-        if ((close_req | cfg_close_req | timer_expire) & (state == STATE_IDLE))
+        if ((close_req | cfg_close_req | timer_close) & (state == STATE_IDLE))
             close_now = close_now | open_next;
 
-        if (close_now) begin
+        if (close_now)
             open_next = 1'b0;
-            disarm = 1'b1;
-        end
     end
 
     always @(posedge clk) begin
@@ -258,24 +243,6 @@ module packer (
         block_new <= block_new_next;
         block_raw <= block_raw_next;
         raw_buffer <= raw_buffer_next;
-    end
-
-    // Flush timer
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            timer_armed <= 1'b0;
-        end else if (arm & !close_now) begin
-            timer_armed <= (flush_timeout != 24'd0);
-        end else if (disarm | timer_expire) begin
-            timer_armed <= 1'b0;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (arm)
-            timer_count <= flush_timeout;
-        else if (timer_armed & !blk_arriving)
-            timer_count <= timer_count - 24'd1;
     end
 
     // Writer selection
