@@ -1,8 +1,9 @@
 // Egress port on fab_clk: reads the FIFO, turns descriptor entries into
-// m_axis_tuser and beat counts, and offers beats from a two-entry buffer made
-// of the landing register and the port register. After a core reset it
-// finishes the packet already on the port with zero beats of kind 3, then
-// reports done to the handshake.
+// m_axis_tuser and beat counts, and offers beats from the port register with
+// a two-entry skid buffer behind it. A beat read from the FIFO goes straight
+// to a free port when the skid buffer is empty, so a read can issue every
+// cycle. After a core reset it finishes the packet already on the port with
+// zero beats of kind 3, then reports done to the handshake.
 module fab_output (
     input  wire         clk,
     input  wire         rst_n,
@@ -29,15 +30,26 @@ module fab_output (
     reg  [55:0]  packet_tuser;
     reg  [7:0]   packet_last;
     reg  [7:0]   land_index;
-    reg          land_valid;
-    reg  [127:0] land_data;
-    reg  [55:0]  land_tuser;
-    reg          land_last;
-    reg          land_carry;
+    reg  [1:0]   skid_count;
+    reg          skid_head;
+    reg  [127:0] skid0_data;
+    reg  [55:0]  skid0_tuser;
+    reg          skid0_last;
+    reg          skid0_carry;
+    reg  [127:0] skid1_data;
+    reg  [55:0]  skid1_tuser;
+    reg          skid1_last;
+    reg          skid1_carry;
     reg          out_carry;
     reg  [7:0]   port_beat;
     wire         land_descriptor;
     wire         land_beat;
+    wire         land_last;
+    wire         skid_empty;
+    wire         skid_tail;
+    wire         skid_push;
+    wire         skid_pop;
+    wire [2:0]   beats_held;
     wire         beat_taken;
     wire         out_free;
     wire         fill_start;
@@ -48,10 +60,11 @@ module fab_output (
     wire         buffer_clk;
 
     // FIFO read
-    // A read is issued only if the buffer can hold it even when the port
-    // stalls, counting the read still in flight.
-    assign fifo_read = fifo_has_data && !core_reset_seen
-                       && ({1'b0, m_axis_tvalid} + {1'b0, land_valid} + {1'b0, read_pending} <= 2'd1);
+    // The port and the skid buffer hold three beats. A read is issued only if
+    // they can take it even when the port stalls from now on, counting the
+    // read still in flight, so m_axis_tready stays out of the read enable.
+    assign beats_held = {2'd0, m_axis_tvalid} + {1'b0, skid_count} + {2'd0, read_pending};
+    assign fifo_read = fifo_has_data && !core_reset_seen && beats_held <= 3'd2;
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -63,6 +76,7 @@ module fab_output (
     // Landing and descriptor decode
     assign land_descriptor = read_pending && expect_descriptor;
     assign land_beat = read_pending && !expect_descriptor && !core_reset_seen;
+    assign land_last = land_index == packet_last;
 
     always @(posedge clk) begin
         if (!rst_n || !fifo_session) begin
@@ -76,7 +90,7 @@ module fab_output (
         end else if (land_beat) begin
             descriptor_owed <= 1'b0;
             land_index <= land_index + 8'd1;
-            if (land_index == packet_last)
+            if (land_last)
                 expect_descriptor <= 1'b1;
         end
     end
@@ -130,26 +144,33 @@ module fab_output (
     end
 
     // Buffer control
+    // A landing beat is always written at the skid tail, which is free because
+    // of the read rule, and counts only when the port cannot take it.
+    assign skid_empty = skid_count == 2'd0;
+    assign skid_tail = skid_head ^ skid_count[0];
+    assign skid_pop = out_free && !skid_empty;
+    assign skid_push = land_beat && !(out_free && skid_empty);
+
     always @(posedge clk) begin
         if (!rst_n) begin
             m_axis_tvalid <= 1'b0;
-            land_valid <= 1'b0;
+            skid_count <= 2'd0;
+            skid_head <= 1'b0;
         end else if (core_reset_seen || !fifo_session) begin
-            land_valid <= 1'b0;
+            skid_count <= 2'd0;
             if (out_free)
                 m_axis_tvalid <= fill_load;
         end else begin
             if (out_free)
-                m_axis_tvalid <= land_valid;
-            if (land_beat)
-                land_valid <= 1'b1;
-            else if (out_free)
-                land_valid <= 1'b0;
+                m_axis_tvalid <= !skid_empty || land_beat;
+            skid_count <= skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+            if (skid_pop)
+                skid_head <= !skid_head;
         end
     end
 
     // Buffer data, gated while idle
-    assign buffer_enable = read_pending || land_valid || core_reset_seen;
+    assign buffer_enable = read_pending || !skid_empty || core_reset_seen;
 
     clock_gate u_buffer_gate (
         .clk       (clk),
@@ -160,11 +181,17 @@ module fab_output (
     );
 
     always @(posedge buffer_clk) begin
-        if (land_beat) begin
-            land_data <= fifo_rd_data;
-            land_tuser <= packet_tuser;
-            land_last <= land_index == packet_last;
-            land_carry <= descriptor_owed;
+        if (land_beat && !skid_tail) begin
+            skid0_data <= fifo_rd_data;
+            skid0_tuser <= packet_tuser;
+            skid0_last <= land_last;
+            skid0_carry <= descriptor_owed;
+        end
+        if (land_beat && skid_tail) begin
+            skid1_data <= fifo_rd_data;
+            skid1_tuser <= packet_tuser;
+            skid1_last <= land_last;
+            skid1_carry <= descriptor_owed;
         end
     end
 
@@ -180,11 +207,21 @@ module fab_output (
                 m_axis_tlast <= fill_index == 8'd255;
                 out_carry <= 1'b0;
             end
-        end else if (out_free && land_valid) begin
-            m_axis_tdata <= land_data;
-            m_axis_tuser <= land_tuser;
+        end else if (skid_pop && !skid_head) begin
+            m_axis_tdata <= skid0_data;
+            m_axis_tuser <= skid0_tuser;
+            m_axis_tlast <= skid0_last;
+            out_carry <= skid0_carry;
+        end else if (skid_pop) begin
+            m_axis_tdata <= skid1_data;
+            m_axis_tuser <= skid1_tuser;
+            m_axis_tlast <= skid1_last;
+            out_carry <= skid1_carry;
+        end else if (out_free && land_beat) begin
+            m_axis_tdata <= fifo_rd_data;
+            m_axis_tuser <= packet_tuser;
             m_axis_tlast <= land_last;
-            out_carry <= land_carry;
+            out_carry <= descriptor_owed;
         end
     end
 
