@@ -182,9 +182,13 @@ module egress_fifo (
 
     assign fab_session = fab_ack;
 
-    // The synchronized request reads 0 straight after a fab reset. That is
-    // safe only because the core has seen fab_ack low and stopped using the
-    // retire pointer well within the minimum reset length.
+    // The synchronized request reads 0 straight after a fab reset, so the read
+    // and retire pointers clear on the third fab_clk edge after the reset port
+    // is released, maybe before the core side has seen the reset. The core side
+    // goes on using the retire pointer for up to about nine core cycles after
+    // fab_ack falls. With the reset held for at least 8 fab_clk and 8 core_clk
+    // cycles, the cleared pointer leaves the core synchronizer no sooner than
+    // about ten core cycles after the fall.
     assign fab_clear = fab_rst_n && !fab_ack && !core_req_fab;
 
     // Read and retire pointers, kept through fab reset
