@@ -475,11 +475,15 @@ module ingress_stage (
     // live gap once the last data block has left the port and the packer.
     reg [23:0] timer_base;
 
+    // Both sums come from registers and the head picks one only at the end,
+    // to keep the adders off the check register's decode path.
     wire        head_waiting = check_valid & check_first;
-    wire [23:0] judged_gap = head_waiting ? gap_first : gap;
-    wire [24:0] elapsed = {1'b0, timer_base} + {1'b0, judged_gap};
+    wire [24:0] elapsed = {1'b0, timer_base} + {1'b0, gap_first};
+    wire [24:0] elapsed_live = {1'b0, timer_base} + {1'b0, gap};
+    wire        reached_head = elapsed >= {1'b0, flush_timeout};
+    wire        reached_live = elapsed_live >= {1'b0, flush_timeout};
     wire        timer_on = pk_open & !cfg_busy & (flush_timeout != 24'd0);
-    wire        timer_reached = timer_on & (elapsed >= {1'b0, flush_timeout});
+    wire        timer_reached = timer_on & (head_waiting ? reached_head : reached_live);
     wire        ingress_idle = (gap_count == 2'd0) & !in_block & !in_config & !dropping & !arriving;
 
     assign head_expired = head_waiting & !decided & timer_reached;
