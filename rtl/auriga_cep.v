@@ -160,6 +160,7 @@ module auriga_cep #(
     wire [47:0]  desc_slot;
     wire [127:0] desc_status;
     wire         desc_ready;
+    wire         status_ready;
     wire         issue_credit;
     wire         flush;
     wire         granule_issue;
@@ -457,6 +458,7 @@ module auriga_cep #(
         .desc_slot            (desc_slot),
         .desc_status          (desc_status),
         .desc_ready           (desc_ready),
+        .status_ready         (status_ready),
         .issue_credit         (issue_credit),
         .flush                (flush),
         .granule_issue        (granule_issue),
@@ -506,6 +508,7 @@ module auriga_cep #(
         .desc_slot        (desc_slot),
         .desc_status      (desc_status),
         .desc_ready       (desc_ready),
+        .status_ready     (status_ready),
         .issue_credit     (issue_credit),
         .flush            (flush),
         .granule_issue    (granule_issue),

@@ -53,6 +53,7 @@ module dispatcher #(
     output wire [47:0]            desc_slot,
     output wire [127:0]           desc_status,
     input  wire                   desc_ready,
+    input  wire                   status_ready,
     input  wire                   issue_credit,
     input  wire                   flush,
     output wire                   granule_issue,
@@ -71,6 +72,25 @@ module dispatcher #(
     localparam [14:0] RESIDUE_SECOND = (ROUND_UNITS == 1) ? {5'd0, 5'd0, 5'd13}
                                      : (ROUND_UNITS == 2) ? {5'd0, 5'd20, 5'd15}
                                      : {5'd23, 5'd18, 5'd15};
+
+    // Cycles from the slot at a residue to the next slot of any unit
+    function automatic [3:0] gap_after(input [4:0] residue);
+        integer d;
+        integer v;
+        reg [5:0] probe;
+        begin
+            gap_after = 4'd0;
+            for (d = 15; d >= 1; d = d - 1) begin
+                probe = {1'b0, residue} + d[5:0];
+                if (probe >= 6'd28)
+                    probe = probe - 6'd28;
+                for (v = 0; v < ROUND_UNITS; v = v + 1) begin
+                    if (probe[4:0] == RESIDUE_FIRST[5 * v +: 5] || probe[4:0] == RESIDUE_SECOND[5 * v +: 5])
+                        gap_after = d[3:0];
+                end
+            end
+        end
+    endfunction
 
     // Walker and next sector
     reg                    next_valid;
@@ -91,7 +111,10 @@ module dispatcher #(
 
     // Issue
     reg  [4:0]             frame;
+    wire [4:0]             frame_next;
     reg  [3:0]             quiet;
+    reg  [4:0]             room;
+    wire [4:0]             lend_next;
     reg  [3:0]             gap_entries;
     reg                    active;
     reg  [1:0]             active_source;
@@ -134,7 +157,7 @@ module dispatcher #(
     // Walker
     // The walker stops while a fetched sector waits for its first granule,
     // so everything it hands on lies between two sector starts.
-    assign walk = oq_valid && !next_valid && !flush && desc_ready;
+    assign walk = oq_valid && !next_valid && !flush && (oq_kind[1] ? status_ready : desc_ready);
     assign take_sector = walk && !oq_kind[1];
     assign take_status = walk && oq_kind[1];
     assign oq_pop = take_sector || take_status;
@@ -229,14 +252,13 @@ module dispatcher #(
     assign round_in_key = current_key;
 
     // Slot frame
+    assign frame_next = (frame == 5'd27) ? 5'd0 : frame + 5'd1;
+
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n)
             frame <= 5'd0;
-        end else if (frame == 5'd27) begin
-            frame <= 5'd0;
-        end else begin
-            frame <= frame + 5'd1;
-        end
+        else
+            frame <= frame_next;
     end
 
     always @(*) begin
@@ -245,10 +267,12 @@ module dispatcher #(
     end
 
     // Issue decision
-    // A new sector may start only when the cycles since the last granule can
-    // hold the descriptor and status entries that go into the FIFO first.
+    // A new sector may start only when the descriptor and status entries that
+    // go into the FIFO first fit in its room: the write cycles since the last
+    // granule, plus for N > 1 the cycles up to the next slot, for which the
+    // egress writer can hold the sector's first granule.
     assign slot_open = |slot_hit && !flush && issue_credit;
-    assign start_ready = next_valid && next_ready && !next_started && quiet >= gap_entries;
+    assign start_ready = next_valid && next_ready && !next_started && {1'b0, gap_entries} <= room;
     assign issue = slot_open && (active || start_ready);
     assign issue_start = slot_open && !active && start_ready;
     assign issue_source = active ? active_source : {next_kind, next_buffer};
@@ -277,15 +301,23 @@ module dispatcher #(
             active_source <= {next_kind, next_buffer};
     end
 
+    assign lend_next = (ROUND_UNITS > 1) ? {1'b0, gap_after(frame_next)} : 5'd0;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             quiet <= 4'd15;
+            room <= 5'd15;
             gap_entries <= 4'd0;
         end else begin
             if (issue)
                 quiet <= 4'd0;
             else if (quiet != 4'd15)
                 quiet <= quiet + 4'd1;
+
+            if (issue)
+                room <= lend_next;
+            else
+                room <= {1'b0, quiet} + 5'd1 + lend_next;
 
             if (flush)
                 gap_entries <= 4'd15;
