@@ -71,7 +71,8 @@
       "+test=reset_both",
       "+test=reset_sweep",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=flush_timer"
     ]
   },
   "spec": "doc/specification.rst",

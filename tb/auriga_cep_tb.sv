@@ -162,10 +162,12 @@ module auriga_cep_tb;
     end
 
     // Watchdog
+    // A long run may raise time_limit_us while it runs.
     initial begin
         #1ps;
         void'($value$plusargs("time_limit_us=%f", time_limit_us));
-        #(time_limit_us * 1us);
+        while (now_ns() < time_limit_us * 1000.0)
+            #1us;
         report_error($sformatf("watchdog: run %s still going after %.0f us", test_name, time_limit_us));
         $display("INFO at the watchdog: %0d packets expected, ingress valid %0d ready %0d, egress valid %0d ready %0d",
                  model.queue.size(), s_axis_tvalid, s_axis_tready, m_axis_tvalid, m_axis_tready);
@@ -210,6 +212,9 @@ module auriga_cep_tb;
     // Ingress monitor: feeds every accepted beat to the model
     int ingress_beats = 0;
     int core_release_cycles = -1;
+    int core_cycles = 0;
+    int first_beat_cycle = -1;
+    int tlast_cycle = -1;
     int first_beat_min = -1;
     int first_beat_max = -1;
 
@@ -229,7 +234,12 @@ module auriga_cep_tb;
                 report_error($sformatf("scan_out %h while scan_en is low", scan_out));
         end
 
+        core_cycles++;
         if (core_rst_n && s_axis_tvalid && s_axis_tready) begin
+            if (!model.in_packet)
+                first_beat_cycle = core_cycles;
+            if (s_axis_tlast)
+                tlast_cycle = core_cycles;
             if (core_release_cycles >= 0) begin
                 first_beat_min = (first_beat_min < 0 || core_release_cycles < first_beat_min)
                                  ? core_release_cycles : first_beat_min;
@@ -249,6 +259,7 @@ module auriga_cep_tb;
 
     // Ingress driver
     int ingress_gap_percent = 0;
+    int ingress_gap_period = 0;
     int first_beat_wait = 0;
 
     typedef struct {
@@ -277,6 +288,11 @@ module auriga_cep_tb;
 
         foreach (beats[i]) begin
             while (ingress_gap_percent > 0 && random_below(100) < ingress_gap_percent) begin
+                drive_point();
+                s_axis_tvalid = 0;
+                @(posedge core_clk);
+            end
+            if (ingress_gap_period > 0 && i % ingress_gap_period == ingress_gap_period - 1) begin
                 drive_point();
                 s_axis_tvalid = 0;
                 @(posedge core_clk);
@@ -463,6 +479,8 @@ module auriga_cep_tb;
     real first_sector_beat_ns = -1.0;
     real last_sector_beat_ns = -1.0;
     int  measured_sector_beats = 0;
+    bit  sector_marks_on = 0;
+    real sector_start_ns [$];
 
     function automatic string beat_text(bit [127:0] data, bit [55:0] user, bit last);
         return $sformatf("data %h tuser %h (kind %0d key %0d slot %h) tlast %0d", data, user,
@@ -628,6 +646,8 @@ module auriga_cep_tb;
                     return;
                 end
                 active_beat = 1;
+                if (sector_marks_on && active_form == FORM_NORMAL)
+                    sector_start_ns.push_back(now_ns());
                 if (measure_on && active_form == FORM_NORMAL) begin
                     if (first_sector_beat_ns < 0)
                         first_sector_beat_ns = now_ns();
@@ -760,6 +780,22 @@ module auriga_cep_tb;
             end else begin
                 offer_pending = 0;
             end
+        end
+    end
+
+    // Egress timing: the fab_clk edges at which tready was high and beats moved
+    int fab_cycles = 0;
+    bit egress_timing_on = 0;
+    int ready_rise_cycle = -1;
+    int beat_cycles [$];
+
+    always @(posedge fab_clk) begin
+        fab_cycles++;
+        if (egress_timing_on && fab_rst_n) begin
+            if (m_axis_tready && ready_rise_cycle < 0)
+                ready_rise_cycle = fab_cycles;
+            if (m_axis_tvalid && m_axis_tready)
+                beat_cycles.push_back(fab_cycles);
         end
     end
 
@@ -959,6 +995,51 @@ module auriga_cep_tb;
         if (cycles_per_granule < target * 0.95)
             report_error($sformatf("%.3f core cycles per granule is faster than %0d round units can give",
                                    cycles_per_granule, ROUND_UNITS));
+
+        // Statuses between sectors take no issue slot
+        time_limit_us += 200.0;
+        status_rate("three unknown-type packets after every raw sector", 3, 0);
+        status_rate("an unknown-type packet after every raw sector, a status request after every third", 1, 1);
+    endtask
+
+    // Fourteen raw sectors with status packets between them. The rate is
+    // taken from the first beats of sectors 4 to 14 at egress, once the
+    // engine runs from full buffers.
+    task automatic status_rate(string label, int unknown_packets, bit status_requests);
+        bit [47:0] slot = fresh_slot();
+        bit [5:0]  key = 6'(TRAFFIC_KEYS + 1);
+        real       unit_cycles;
+        real       limit = 14.0 * 1.001;
+
+        write_key(key, random_key(), random_key());
+        sector_start_ns.delete();
+        sector_marks_on = 1;
+        for (int s = 0; s < 14; s++) begin
+            send_raw(slot + 48'(s), key, random_below(16));
+            repeat (unknown_packets)
+                send_block(slot + 48'(s), key, 16, 0, 0, -1, 2);
+            if (status_requests && s % 3 == 2)
+                send_config(8'h04, 0, random_word());
+        end
+        drain(200.0);
+        sector_marks_on = 0;
+
+        if (sector_start_ns.size() != 14) begin
+            report_error($sformatf("status rate, %s: %0d of 14 sectors seen at egress", label,
+                                   sector_start_ns.size()));
+            return;
+        end
+        unit_cycles = (sector_start_ns[13] - sector_start_ns[3]) * 1000.0 / core_period_ps / (10 * 256)
+                      * ROUND_UNITS;
+        $display("INFO status rate, %s: sectors 4 to 14 from %.3f ns to %.3f ns", label, sector_start_ns[3],
+                 sector_start_ns[13]);
+        $display("FIGURE status_unit_cycles_%0d %.3f", unknown_packets, unit_cycles);
+        if (unit_cycles > limit)
+            report_error($sformatf("status rate, %s: %.3f core cycles per granule times %0d round units, limit %.3f",
+                                   label, unit_cycles, ROUND_UNITS, limit));
+        if (unit_cycles < 14.0 * 0.95)
+            report_error($sformatf("status rate, %s: %.3f core cycles per granule times %0d round units is faster than the engine",
+                                   label, unit_cycles, ROUND_UNITS));
     endtask
 
     // Replay of the reference model's case
@@ -1133,6 +1214,55 @@ module auriga_cep_tb;
         ingress_gap_percent = 20;
         random_traffic(20);
         drain(200.0);
+
+        egress_from_full();
+    endtask
+
+    // Egress from a full FIFO: one beat per fab_clk cycle once tready is high.
+    // The first four beats are start-up, and must move within six cycles of
+    // tready rising. The next 100 beats all belong to the first sector and
+    // must take 100 cycles.
+    task automatic egress_from_full();
+        int startup;
+        int span;
+
+        ingress_gap_percent = 0;
+        egress_mode = EGRESS_READY;
+        send_config(8'h04, 0);
+        drain();
+
+        // The third sector waits for a bypass buffer until egress moves
+        egress_mode = EGRESS_STALLED;
+        fork
+            repeat (3)
+                send_raw(fresh_slot(), 6'(random_range(1, TRAFFIC_KEYS)), random_below(16));
+            begin
+                idle_core(4000);
+                beat_cycles.delete();
+                ready_rise_cycle = -1;
+                egress_timing_on = 1;
+                egress_mode = EGRESS_READY;
+                for (int wait_cycles = 0; wait_cycles < 2000 && beat_cycles.size() < 104; wait_cycles++)
+                    @(posedge fab_clk);
+                egress_timing_on = 0;
+            end
+        join
+
+        if (beat_cycles.size() < 104) begin
+            report_error($sformatf("egress from a full FIFO: %0d beats in 2000 fab_clk cycles", beat_cycles.size()));
+        end else begin
+            startup = beat_cycles[3] - ready_rise_cycle;
+            span = beat_cycles[103] - beat_cycles[3];
+            $display("INFO egress from a full FIFO: beat 4 moved %0d fab_clk cycles after tready rose", startup);
+            $display("FIGURE egress_cycles_per_100_beats %0d", span);
+            if (startup > 6)
+                report_error($sformatf("egress from a full FIFO: beat 4 moved %0d fab_clk cycles after tready rose, limit 6",
+                                       startup));
+            if (span > 100)
+                report_error($sformatf("egress from a full FIFO: 100 beats took %0d fab_clk cycles, one beat per cycle gives 100",
+                                       span));
+        end
+        drain(100.0);
     endtask
 
     task automatic run_errors();
@@ -1505,6 +1635,117 @@ module auriga_cep_tb;
         end
     endtask
 
+    // Flush timer against blocks that ingress holds. Each case keeps its
+    // blocks far from the three cycles around the expiry in which either
+    // outcome is allowed, and checks that its timing came about.
+    // Case d is case b with a two-beat set flush timeout in place of opcode 0x08.
+    task automatic run_flush_timer();
+        string cases = "abdc";
+
+        void'($value$plusargs("case=%s", cases));
+        start_up();
+        for (int i = 0; i < cases.len(); i++) begin
+            case (cases[i])
+                "a": timer_late_start();
+                "b": timer_config_between(0);
+                "d": timer_config_between(1);
+                "c": timer_overlong_block();
+                default: report_error($sformatf("unknown flush timer case %s", cases.substr(i, i)));
+            endcase
+        end
+    endtask
+
+    // (a) A block taken while both staging buffers wait for the engine: its
+    // timer runs from its tlast at the port, so the next block is refused.
+    task automatic timer_late_start();
+        bit [47:0] slot = fresh_slot();
+        int        expiry;
+        int        offered;
+
+        write_key(25, random_key(), random_key());
+        send_config(8'h03, 0, 100);
+        send_block(slot, 25, 4080);
+        send_block(slot + 1, 25, 4080);
+        send_block(slot + 2, 25, 27, 15);
+        expiry = tlast_cycle + 100;
+        $display("INFO flush timer (a): A1 tlast at cycle %0d, expiry at %0d", tlast_cycle, expiry);
+        if (first_beat_wait > 0 || tlast_cycle - first_beat_cycle != 2)
+            report_error("flush timer (a): A1 did not move in three cycles at the port");
+
+        idle_core(200);
+        offered = core_cycles + 1;
+        send_block(slot + 2, 25, 389);
+        $display("INFO flush timer (a): A2 offered from cycle %0d, first beat moved at %0d", offered,
+                 first_beat_cycle);
+        if (first_beat_wait < 100)
+            report_error($sformatf("flush timer (a): A2 moved at cycle %0d after %0d cycles offered, so ingress did not hold it",
+                                   first_beat_cycle, first_beat_wait));
+        drain(100.0);
+    endtask
+
+    // (b) A refused configuration packet between two blocks, while a key
+    // write waits to be written: ingress holds the second block after its
+    // first beat, and the block still joins.
+    task automatic timer_config_between(bit two_beat_timeout);
+        bit [47:0] slot = fresh_slot();
+        int        b1_last;
+        int        held;
+        string     label = two_beat_timeout ? "two-beat set flush timeout" : "opcode 0x08";
+
+        write_key(27, random_key(), random_key());
+        send_config(8'h03, 0, 50);
+
+        // The dispatcher fetches one sector ahead, so the key write waits
+        // for the first raw sector to be issued.
+        repeat (2)
+            send_raw(fresh_slot(), 27, random_below(16));
+        write_key(63, random_key(), random_key());
+        send_block(slot, 27, 61, 13);
+        b1_last = tlast_cycle;
+        if (two_beat_timeout)
+            send_config(8'h03, 0, 7, 2);
+        else
+            send_config(8'h08, 0);
+        send_block(slot, 27, 2874);
+
+        // B2 has 180 beats, so any wait beyond 179 cycles is the hold
+        held = tlast_cycle - first_beat_cycle - 179;
+        $display("INFO flush timer (b), %s: B1 tlast at cycle %0d, expiry at %0d, B2 from %0d to %0d, held %0d cycles",
+                 label, b1_last, b1_last + 50, first_beat_cycle, tlast_cycle, held);
+        if (first_beat_cycle - b1_last > 10 || held <= 50)
+            report_error($sformatf("flush timer (b), %s: B2 moved from cycle %0d to %0d, not held across the expiry",
+                                   label, first_beat_cycle, tlast_cycle));
+        drain(100.0);
+
+        // The refused packet changed no setting
+        send_config(8'h04, 0);
+        drain(20.0);
+    endtask
+
+    // (c) A block far longer than its length field, with idle cycles: the
+    // timer waits while it arrives, restarts at its tlast after the rewind,
+    // and the next block joins.
+    task automatic timer_overlong_block();
+        bit [47:0] slot = fresh_slot();
+        int        a2_first;
+        int        a2_last;
+
+        write_key(26, random_key(), random_key());
+        send_config(8'h03, 0, 20);
+        send_block(slot, 26, 40);
+        ingress_gap_period = 2;
+        send_block(slot, 26, 16, 12, 0, 1500);
+        ingress_gap_period = 0;
+        a2_first = first_beat_cycle;
+        a2_last = tlast_cycle;
+        send_block(slot, 26, 20);
+        $display("INFO flush timer (c): A2 from cycle %0d to %0d, A3 at %0d", a2_first, a2_last, first_beat_cycle);
+        if (a2_last - a2_first != 141 || first_beat_cycle != a2_last + 1)
+            report_error($sformatf("flush timer (c): A2 from cycle %0d to %0d and A3 at %0d, planned 141 cycles and A3 next",
+                                   a2_first, a2_last, first_beat_cycle));
+        drain(100.0);
+    endtask
+
     task automatic run_random();
         start_up();
         restore_keys();
@@ -1542,6 +1783,7 @@ module auriga_cep_tb;
             "reset_both":  run_reset_both();
             "reset_sweep": run_reset_sweep();
             "random":      run_random();
+            "flush_timer": run_flush_timer();
             default:       report_error($sformatf("unknown test %s", test_name));
         endcase
         $display("INFO egress: %0d beats, %0d sectors and %0d status packets checked, %0d aborted beats,",

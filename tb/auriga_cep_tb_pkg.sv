@@ -235,6 +235,7 @@ package auriga_cep_tb_pkg;
         bit [7:0]   packet_bytes [$];
         bit [127:0] config_beats [$];
         bit         block_opened_sector;
+        bit         restart_at_tlast;
         bit         previous_current_valid;
         bit [47:0]  previous_current_slot;
 
@@ -283,9 +284,6 @@ package auriga_cep_tb_pkg;
             if (may_float && sector_open)
                 packet.float_sector = sector_id;
 
-            if (code != CODE_OK && sector_open && flush_timeout > 0)
-                problems.push_back("error while the flush timer of an open sector runs");
-
             queue.push_back(packet);
             statuses++;
             errors_seen[code[2:0]]++;
@@ -313,8 +311,11 @@ package auriga_cep_tb_pkg;
             packed_sectors++;
         endfunction
 
+        // The flush timer does not count while a data block arrives at the
+        // port, from its first beat to its tlast. Other packets leave it running.
         function void tick(real now_ns);
-            if (sector_open && timer_running && flush_timeout > 0 && !in_packet) begin
+            if (sector_open && timer_running && flush_timeout > 0
+                    && !(in_packet && packet_user[1:0] == 2'd0)) begin
                 timer++;
                 if (timer >= flush_timeout)
                     close_sector(now_ns);
@@ -330,6 +331,17 @@ package auriga_cep_tb_pkg;
                 for (int k = 0; k < 16; k++)
                     if (keep[k])
                         packet_bytes.push_back(data[8*k +: 8]);
+
+                // A block longer than its length field is in error once the
+                // extra bytes arrive, and the rest of the packet is dropped.
+                if (packet_bytes.size() > int'(packet_user[21:9])) begin
+                    if (packet_class == CLASS_BLOCK)
+                        rewind_block(now_ns);
+                    else
+                        add_status(CODE_MISMATCH, ORIGIN_BLOCK, 16'd4096, 0, 0, packet_user[8:3],
+                                   packet_user[69:22], now_ns, 1);
+                    packet_class = CLASS_DROPPED;
+                end
             end else if (packet_class == CLASS_CONFIG) begin
                 config_beats.push_back(data);
             end
@@ -350,13 +362,15 @@ package auriga_cep_tb_pkg;
             packet_bytes.delete();
             config_beats.delete();
             block_opened_sector = 0;
+            restart_at_tlast = 0;
             previous_current_valid = current_valid;
             previous_current_slot = current_slot;
 
-            if (timer_running && flush_timeout > 0 && flush_timeout - timer <= 8)
-                problems.push_back($sformatf("packet arrives %0d cycles before the flush timeout",
+            // A block that meets the expiry may join or be refused
+            if (packet_type == 0 && sector_open && timer_running && flush_timeout > 0
+                    && flush_timeout - timer <= 8)
+                problems.push_back($sformatf("block arrives %0d cycles before the flush timeout",
                                              flush_timeout - timer));
-            timer_running = 0;
 
             if (packet_type == 1) begin
                 packet_class = CLASS_CONFIG;
@@ -432,6 +446,27 @@ package auriga_cep_tb_pkg;
                 CLASS_RAW:     finish_raw(key, slot, now_ns);
                 default:       ;
             endcase
+
+            if (restart_at_tlast && sector_open) begin
+                timer = 0;
+                timer_running = 1;
+            end
+        endfunction
+
+        // Rewind: a lone block takes its sector with it. A block rewound
+        // from a sector that stays open restarts its flush timer at tlast.
+        function void rewind_block(real now_ns);
+            if (block_opened_sector) begin
+                sector_open = 0;
+                current_valid = 0;
+                if (previous_current_valid) begin
+                    ambiguous_valid = 1;
+                    ambiguous_slot = previous_current_slot;
+                end
+            end
+            add_status(CODE_MISMATCH, ORIGIN_BLOCK, 16'(packet_user[21:9]), 0, 0, packet_user[8:3],
+                       packet_user[69:22], now_ns, 1);
+            restart_at_tlast = 1;
         endfunction
 
         function void finish_config(real now_ns);
@@ -442,15 +477,11 @@ package auriga_cep_tb_pkg;
             int        beats_needed = (opcode == 8'h01) ? 5 : 1;
             bit [31:0] returned = 0;
 
-            // Whether a refused configuration packet closes the open sector is
-            // not stated, so its status may float and the slot becomes open.
+            // A refused configuration packet leaves the open sector open, so its
+            // status may leave first.
             if (opcode == 0 || opcode > 4 || config_beats.size() != beats_needed) begin
                 add_status((opcode == 0 || opcode > 4) ? CODE_OPCODE : CODE_MISMATCH, ORIGIN_CONFIG,
                            16'(opcode), 0, tag, key, 48'h0, now_ns, 1);
-                if (sector_open) begin
-                    ambiguous_valid = 1;
-                    ambiguous_slot = sector_slot;
-                end
                 return;
             end
 
@@ -473,19 +504,8 @@ package auriga_cep_tb_pkg;
         function void finish_block(bit [5:0] key, int length, bit [47:0] slot, real now_ns);
             int granule;
 
-            // Rewind: a lone block takes its sector with it
             if (packet_bytes.size() != length) begin
-                if (block_opened_sector) begin
-                    sector_open = 0;
-                    current_valid = 0;
-                    if (previous_current_valid) begin
-                        ambiguous_valid = 1;
-                        ambiguous_slot = previous_current_slot;
-                    end
-                end
-                add_status(CODE_MISMATCH, ORIGIN_BLOCK, 16'(length), 0, 0, key, slot, now_ns, 1);
-                if (sector_open && flush_timeout > 0)
-                    problems.push_back("rewind while the flush timer is on");
+                rewind_block(now_ns);
                 return;
             end
 
