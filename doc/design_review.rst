@@ -7,8 +7,9 @@ across clocks and corners, resets, and the block's own ordering hazards.
 Findings R1 to R11 come from that review, and S1 to S4 from a second
 review of the plan together with *Interface of the sector packer*. H1 to
 H3 come from a reading of release 1.0's hand-off views, documents and run
-records, after that release, and D1 to D7 from the work on the derivative
-with two round units and on the ECO's length, after release 1.2. Every
+records, after that release, D1 to D7 from the work on the derivative
+with two round units and on the ECO's length, after release 1.2, and P1
+to P3 from cases worked at the ports of the design after that. Every
 fix below is in the design as described in *Specification of the sector
 packer* and the interface. No target was relaxed.
 
@@ -275,3 +276,37 @@ A check that has not run yet is marked planned.
        routed path (+7.4 ps at SS).
      - n2-place-1: +101.1 ps on auriga_cep and +195.0 ps on the derivative
        at placement
+   * - P1
+     - serious
+     - The flush timer ran on the packer's view of a block. A block whose
+       first beat waited in the ingress stage for a staging buffer armed
+       the timer thousands of cycles after its ``tlast`` moved, a joining
+       block held behind a configuration packet ran the timer out, and an
+       overlong block re-armed it at its overrun beat.
+     - The ingress stage runs the timer on the beats as they move at the
+       port. Each packet carries its gap since the last data ``tlast`` to
+       its check, so an expiry closes the sector in port order however long
+       the packet waits inside.
+     - bench run ``flush_timer`` at N = 1 and 2 (fails on the earlier RTL)
+   * - P2
+     - serious
+     - Three status packets after each sector filled the four-entry packet
+       table, so the next sector's key fetch and tweak waited for the
+       running sector to leave the port (14.44, 14.92 and 15.39 cycles per
+       granule times N at N = 1, 2, 3). At N = 3 two statuses did not fit
+       in the free write cycles between two sectors (14.03).
+     - The table has eight entries and a ring of four status beats. At
+       N = 2 and 3 the egress writer can hold one granule while the entries
+       ahead of it are written, and the dispatcher counts the slot gap in
+       its start rule.
+     - bench run ``workload`` (status-rate phases) at N = 1 and 2 (fails on
+       the earlier RTL)
+   * - P3
+     - moderate
+     - The fab output read the FIFO only while at most one beat was held,
+       so with the fabric ready it offered a beat every second cycle.
+     - A two-entry skid buffer behind the port register. The read counts
+       the beats held and in flight against three, so ``m_axis_tready``
+       stays out of the read enable and a read issues every cycle.
+     - bench run ``stall`` (100 beats in 100 cycles from a full FIFO) at
+       N = 1 and 2 (fails on the earlier RTL)
