@@ -84,6 +84,15 @@ Mutants and coverage on 56255a9 (``make mutants``, ``make coverage``):
      - control
      - clock gates open in reset, a known survivor
 
+At N = 2 (``make mutants-n2``, ``make coverage-n2`` on the same tree)
+26 of 30 mutants and 17 of 20 control mutants were killed, against the
+derivative's limits of 26 and 14, with 100% of lines and 99.52% of
+branches. Its seven survivors are in ``egress_writer.v:350``
+(``entry_complete``), ``clock_gate.v:12``, ``ingress_stage.v:445``
+(``dropping``), ``ingress_stage.v:494`` (the reset value of
+``timer_base`` after a joined block), ``dispatcher.v:315`` (``quiet``),
+``packer.v:231`` and ``packer.v:331`` (``!oq_full``).
+
 What was not run
 ----------------
 
