@@ -59,7 +59,9 @@ that led to them (`release-5` to `release-7`, `gr-margin-1`, `gr-long-1`,
 `eco-clock-1`) are recorded in `runs/`, and the specification (RC table
 and fanout, Clock trees) sums them up.
 
-RTL freeze is declared at commit f5327c2, the last change to `rtl/`. The
+RTL freeze was declared at commit f5327c2. Three faults found at the
+ports after release 1.2 changed the RTL since (merged at 0641e4d, see
+below), and the block is laid out again on the same outline. The
 outline was frozen at RTL freeze and is drawn with a 3:2 die around the
 frozen core area (`make outline`, `flow/outline.mk`): die
 219.078 x 146.070 µm (32,000.7 µm²), core 210.438 x 137.430 µm at 56.35%
@@ -75,8 +77,8 @@ typical-only Liberty views and are estimates.
 | fab_clk 1.0 ns | included in the same figures | `release-8` |
 | hold at SS and FF, 8 ps uncertainty | hold slack +12.3 ps at FF (+33.7 ps at SS), against the aim of +8 ps at FF for flat timing in the parent | `release-8` |
 | scan shift at 100 MHz | shift mode timed at 10 ns, +731.9 ps, with `scan_en` timed too (latest arrival 3,132.5 ps after the port at SS, `make path-reports`); every chain shifts patterns in simulation on the routed netlist (`make scan-sim`, 7 x 1,090 and 1 x 511 flops) | `release-8` |
-| one granule every 14/N core cycles | 14.0 cycles with N = 1 | `release-8` (bench) |
-| latency at most 34 cycles, staging read to FIFO write | 33 cycles, asserted for every granule in every bench run | `release-2` (bench; RTL and bench unchanged) |
+| one granule every 14/N core cycles | 14.000 cycles with N = 1, also with status packets between sectors | `bench-ports-1` |
+| latency at most 34 cycles, staging read to FIFO write, without contention | 33 cycles; the egress writer asserts 32 cycles to the round unit's output for every granule, and 33 to the write at N = 1 | `bench-ports-1` |
 | coverage: 90% of lines and branches | 100% of lines, 99.6% of branches | `release-8` |
 | about 50,000 placed instances | 51,443 placed cells with repair and the clock tree, 44,592 logic cells | `release-8` |
 | outline 3:2 at 56% utilization at RTL freeze, die area at most 32,100 µm² | die 219.078 x 146.070 µm (1.4998:1, 32,000.7 µm²), core 210.438 x 137.430 µm at 56.35% from the placed scan netlist; 57.9% at the end | `make outline`, `release-8` |
@@ -112,6 +114,21 @@ because the kit's rules have one RC corner. Its equivalence check holds
 random simulation instead of a proof.
 
 ### Main since release 1.2
+
+Main mends three faults found at the ports of release 1.2's RTL, at
+every N. The flush timer now runs in the ingress stage on the beats as
+they move at the port, so a block that waits inside, a joining block held
+behind a configuration packet and an overlong block no longer end or
+restart it at the wrong time. The egress packet table has eight entries
+and a ring of four status beats, and at N = 2 and 3 one granule can wait
+for the FIFO's write port, so status packets between two sectors no
+longer cost issue slots (14.44 cycles per granule before, 14.000 after,
+at N = 1 with three statuses after every sector). The fab output has a
+two-entry skid buffer and reads the FIFO every cycle, so it offers one
+beat per `fab_clk` cycle (100 beats took 200 cycles before). The bench
+checks each at N = 1 and 2, and each check fails on the earlier RTL (run
+`bench-ports-1`). The new layout needs no functional ECO, so no ECO
+patch or metal change was written.
 
 The ECO stage on main runs one timing pass. Its repair judges the nets
 that it changes on placement estimates with the fitted RC table, buffers
