@@ -4,11 +4,10 @@ Release notes of the sector packer
 Main since release 1.2
 ----------------------
 
-Release 1.3 has not been made. Main adds the derivative ``auriga_cep_n2``
-and a shorter ECO stage, and nothing that changes ``auriga_cep`` before
-the ECO: at the default level, ``make place`` writes the same databases
-as at release 1.2, step for step (run n2-place-1), and the RTL of
-``auriga_cep`` is unchanged since f5327c2.
+Release 1.3 has not been made. Main adds the derivative ``auriga_cep_n2``,
+a shorter ECO stage, and three mends of ``auriga_cep``'s RTL for faults
+found at the ports, so the block is laid out again on the outline frozen
+at f5327c2.
 
 =========================================  ==========================================
 change                                     why
@@ -25,6 +24,16 @@ routes only a clean estimate; the passes   pass and took 1 h 55 min instead of
 end once setup and hold are met            3 h 5 min
 ``make ir-estimate``: static drop on the   the derivative's drop could not be judged
 legalized placement, fed at the bumps      before routing
+the flush timer runs in the ingress stage  a block that waited inside armed the timer
+on the beats as they move at the port      late, a joining block held behind a
+                                           configuration packet ran it out, and an
+                                           overlong block re-armed it at its overrun
+                                           beat
+an eight-entry packet table with four      three statuses after each sector cost
+status beats, and at N = 2 and 3 one       14.44, 14.92 and 15.39 cycles per granule
+granule may wait for the write port        times N at N = 1, 2 and 3
+a two-entry skid buffer in the fab         the port offered a beat every second
+output, which reads the FIFO every cycle   ``fab_clk`` cycle
 =========================================  ==========================================
 
 Release 1.3 needs one clean ``make signoff`` of main from a fresh clone,
