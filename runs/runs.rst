@@ -511,3 +511,23 @@ includes taps and tie cells.
      - n/r
      - 
      - n2-grt-1.rst
+   * - bench-ports-1
+     - 56255a9
+     - bench at N = 1 and 2 with the flush-timer run and the status-rate and egress-rate phases: 13 of 16 items on 07b40ad's RTL, 16 of 16 on 56255a9; mutants 90% and 90% (N = 1), 26 of 30 and 17 of 20 (N = 2)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 
+     - bench-ports-1.rst
+   * - n2-grt-2
+     - 0641e4d
+     - auriga_cep_n2 on the mended RTL through global route, 2 threads: +14.7 ps placed, +37.0 ps after the tree (margin 70), 1,387 hold buffers there, no overflow, +5.5 ps after global route repair, 297 more hold buffers; drop estimate 2.53%
+     - +5.5
+     - 0
+     - n/r
+     - 0
+     - n/r
+     - 
+     - n2-grt-2.rst
