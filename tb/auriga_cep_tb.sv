@@ -999,6 +999,7 @@ module auriga_cep_tb;
         // Statuses between sectors take no issue slot
         time_limit_us += 200.0;
         status_rate("three unknown-type packets after every raw sector", 3, 0);
+        status_rate("four unknown-type packets after every raw sector", 4, 0);
         status_rate("an unknown-type packet after every raw sector, a status request after every third", 1, 1);
     endtask
 
@@ -1216,6 +1217,41 @@ module auriga_cep_tb;
         drain(200.0);
 
         egress_from_full();
+        close_with_queue_full();
+    endtask
+
+    // Sector close with the order queue full. With the fabric stalled, four
+    // refused packets fill the status beats of the packet table and eight
+    // more fill the order queue, all behind an open sector. A block for
+    // another slot then closes the sector, whose entry has to wait for room
+    // in the queue.
+    task automatic close_with_queue_full();
+        bit [47:0] slot = fresh_slot();
+        bit [5:0]  key = 6'(random_range(1, TRAFFIC_KEYS));
+        int        statuses_before;
+
+        ingress_gap_percent = 0;
+        egress_mode = EGRESS_READY;
+        drain();
+
+        egress_mode = EGRESS_STALLED;
+        statuses_before = statuses_checked;
+        fork
+            begin
+                send_block(slot, key, random_range(1, 2000), random_below(16));
+                repeat (12)
+                    send_block(fresh_slot(), key, random_range(1, 16), 0, 0, -1, 2);
+                send_block(fresh_slot(), key, random_range(1, 2000), random_below(16));
+            end
+            begin
+                idle_core(3000);
+                egress_mode = EGRESS_READY;
+            end
+        join
+        send_config(8'h04, 0);
+        drain(100.0);
+        expect_at_least("status packets after the sector close with the order queue full",
+                        statuses_checked - statuses_before, 13);
     endtask
 
     // Egress from a full FIFO: one beat per fab_clk cycle once tready is high.
@@ -1434,6 +1470,36 @@ module auriga_cep_tb;
             egress_mode = EGRESS_READY;
             drain();
         end
+
+        table_from_reset();
+    endtask
+
+    // Packet table from entry 0 after a core reset: two statuses and two raw
+    // sectors in turn, so that every status has a sector two entries behind
+    // it. The ninth and tenth packets are handed over only once the first
+    // entries have retired.
+    task automatic table_from_reset();
+        bit [5:0] key = 6'(random_range(1, TRAFFIC_KEYS));
+        int       statuses_before;
+        int       sectors_before;
+
+        core_reset_pulse();
+        wait_ingress_open();
+        drain();
+        statuses_before = statuses_checked;
+        sectors_before = sectors_checked;
+        write_key(key, random_key(), random_key());
+        send_config(8'h04, 0, random_word());
+        repeat (2) begin
+            send_raw(fresh_slot(), key, random_below(16));
+            send_raw(fresh_slot(), key, random_below(16));
+            send_config(8'h04, 0, random_word());
+            send_config(8'h04, 0, random_word());
+        end
+        drain(100.0);
+        expect_at_least("status packets through the table from entry 0", statuses_checked - statuses_before, 6);
+        expect_at_least("sectors through the table from entry 0", sectors_checked - sectors_before, 4);
+        traffic_key_mark = -1;
     endtask
 
     // Resets: fab alone
@@ -1640,7 +1706,7 @@ module auriga_cep_tb;
     // outcome is allowed, and checks that its timing came about.
     // Case d is case b with a two-beat set flush timeout in place of opcode 0x08.
     task automatic run_flush_timer();
-        string cases = "abdc";
+        string cases = "abdce";
 
         void'($value$plusargs("case=%s", cases));
         start_up();
@@ -1650,6 +1716,7 @@ module auriga_cep_tb;
                 "b": timer_config_between(0);
                 "d": timer_config_between(1);
                 "c": timer_overlong_block();
+                "e": timer_refused_beats();
                 default: report_error($sformatf("unknown flush timer case %s", cases.substr(i, i)));
             endcase
         end
@@ -1744,6 +1811,39 @@ module auriga_cep_tb;
             report_error($sformatf("flush timer (c): A2 from cycle %0d to %0d and A3 at %0d, planned 141 cycles and A3 next",
                                    a2_first, a2_last, first_beat_cycle));
         drain(100.0);
+    endtask
+
+    // (e) One-beat data packets refused on their first beat, with a sector
+    // open: nothing else arrives, so the timer alone must close the sector.
+    // Then a block whose first beat already passes its length, followed by
+    // more beats: it is rewound, the rest of it is dropped, the next block
+    // joins, and the timer closes the sector again.
+    task automatic timer_refused_beats();
+        bit [47:0] slot;
+        int        sectors_before;
+
+        write_key(28, random_key(), random_key());
+        send_config(8'h03, 0, 300);
+
+        for (int variant = 0; variant < 3; variant++) begin
+            slot = fresh_slot();
+            sectors_before = sectors_checked;
+            send_block(slot, 28, random_range(1, 200), random_below(16));
+            case (variant)
+                0: send_block(fresh_slot(), 28, random_range(1, 16), 0, 0, -1, 3);
+                1: send_block(fresh_slot(), 29, random_range(1, 16));
+                default: send_block(slot, 28, 5, 0, 0, 40);
+            endcase
+            if (variant == 2)
+                send_block(slot, 28, random_range(1, 200), random_below(16));
+            idle_core(2000);
+            drain(20.0);
+            if (sectors_checked - sectors_before != 1)
+                report_error($sformatf("flush timer (e%0d): %0d sectors left with no packet after the expiry",
+                                       variant, sectors_checked - sectors_before));
+        end
+        send_config(8'h03, 0, 0);
+        drain(20.0);
     endtask
 
     task automatic run_random();
