@@ -1476,8 +1476,8 @@ module auriga_cep_tb;
 
     // Packet table from entry 0 after a core reset: two statuses and two raw
     // sectors in turn, so that every status has a sector two entries behind
-    // it. The ninth and tenth packets are handed over only once the first
-    // entries have retired.
+    // it. The last six packets are handed over only once the first entries
+    // have retired.
     task automatic table_from_reset();
         bit [5:0] key = 6'(random_range(1, TRAFFIC_KEYS));
         int       statuses_before;
@@ -1490,15 +1490,15 @@ module auriga_cep_tb;
         sectors_before = sectors_checked;
         write_key(key, random_key(), random_key());
         send_config(8'h04, 0, random_word());
-        repeat (2) begin
+        repeat (3) begin
             send_raw(fresh_slot(), key, random_below(16));
             send_raw(fresh_slot(), key, random_below(16));
             send_config(8'h04, 0, random_word());
             send_config(8'h04, 0, random_word());
         end
         drain(100.0);
-        expect_at_least("status packets through the table from entry 0", statuses_checked - statuses_before, 6);
-        expect_at_least("sectors through the table from entry 0", sectors_checked - sectors_before, 4);
+        expect_at_least("status packets through the table from entry 0", statuses_checked - statuses_before, 8);
+        expect_at_least("sectors through the table from entry 0", sectors_checked - sectors_before, 6);
         traffic_key_mark = -1;
     endtask
 
