@@ -255,8 +255,10 @@ would add 9 minutes to the simulation group.
 On a clean clone of 5fac011, 6 threads for each flow group, beside other
 simulations on the machine, CI took 18.2 minutes: auriga_cep's flow group
 16 minutes (`make place` 13.7), the derivative's 18 (`make place` 16.4,
-early sign-off 1.6). The model step failed there only because that shell
-lacked `pytest`, which `.ci/run` installs, and then passed (58 tests).
+early sign-off 1.6). On a clean clone of b62a83b, with the mended RTL,
+2 threads for each flow group and an ECO route on 10 threads beside it,
+it took 24.5 minutes (`ci: 19 passed, 0 failed`), and the derivative's
+group was the longest (24.2 minutes).
 
 Sign-off, outside CI because it takes hours:
 
