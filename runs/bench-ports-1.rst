@@ -93,6 +93,31 @@ branches. Its seven survivors are in ``egress_writer.v:350``
 ``timer_base`` after a joined block), ``dispatcher.v:315`` (``quiet``),
 ``packer.v:231`` and ``packer.v:331`` (``!oq_full``).
 
+More stimulus for the survivors
+-------------------------------
+
+Commits a0346c4 and 826e8d9 (merged at 8322aea) add four phases to
+existing runs, since both levels have the 12 runs that sign-off allows:
+``stall`` fills the four status beats and then the order queue behind a
+stalled fabric and closes a sector into the full queue, ``reset_core``
+sends statuses and raw sectors in pairs from table entry 0 after a core
+reset, ``flush_timer`` gets a case (e) in which only the timer may close a
+sector after refused one-beat packets and an overlong first beat, and
+``workload`` measures the rate with four statuses between sectors (14.000
+at N = 1, 14.001 at N = 2). Each was seen to fail on a hand-made copy of
+the RTL with the fault in (``packer.v:331``, ``egress_writer.v:350`` in
+entry 0, ``ingress_stage.v:445`` with ``!check_last`` stuck).
+
+On 8322aea, ``make mutants`` gives 90% and 90% with the same five
+survivors at N = 1, and ``make mutants-n2`` 27 of 30 and 18 of 20 (was 26
+and 17), with five survivors: ``egress_writer.v:350`` (another bit of the
+same table write), ``clock_gate.v:12``, ``ingress_stage.v:494``,
+``dispatcher.v:315`` and ``packer.v:231``. By reading the RTL, the
+survivors ``dispatcher.v:275``, ``ingress_stage.v:445`` (``act_data &
+overrun``), ``packer.v:229`` and ``231``, both clock-gate faults and the
+reset value of ``timer_base`` change nothing that the ports can show.
+That reasoning was not proved, and ``dispatcher.v:315`` has no test yet.
+
 What was not run
 ----------------
 

@@ -154,7 +154,7 @@ are the same at main.
 | one granule every 7 core cycles, at most 7.007 | 7.000, all 11 bench runs pass | `bench-n2` |
 | latency at most 34 cycles | 33 cycles, asserted for every granule | `bench-n2` |
 | coverage: 90% of lines and branches | 100% of lines, 99.6% of branches | `bench-n2` |
-| mutants: 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (5 survivors) | `bench-n2` |
+| mutants: 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (5 survivors) | `bench-ports-1` |
 | about 62,000 placed instances | 63,004 cells at synthesis, 61,093 placed | `n2-place-1` |
 | outline 3:2 at 56% | die 229.608 x 153.090 µm (35,150.7 µm², 1.4998:1), core 220.968 x 144.450 µm at 56.10%, frozen in `flow/levels/auriga_cep_n2_outline.mk` | `n2-place-1` |
 | placed setup at SS, margin 0 | func and capture +32.1 ps, shift +727.9 ps, worst path in the tweak unit | `n2-place-1` |
