@@ -146,24 +146,24 @@ made, so release 1.3 does not exist yet.
 
 The derivative wraps `auriga_cep` at two round units with the same ports
 (`rtl/auriga_cep_n2.v`). Its figures so far come from the runs named,
-whose commits `runs/runs.rst` gives. The RTL and the flow before the ECO
-are the same at main.
+whose commits `runs/runs.rst` gives. Placement, the drop estimate, the
+tree and global route were run again on the mended RTL (`n2-grt-2`).
 
 | target (the derivative's limits) | measured | run |
 |---|---|---|
-| one granule every 7 core cycles, at most 7.007 | 7.000, all 11 bench runs pass | `bench-n2` |
-| latency at most 34 cycles | 33 cycles, asserted for every granule | `bench-n2` |
-| coverage: 90% of lines and branches | 100% of lines, 99.6% of branches | `bench-n2` |
+| one granule every 7 core cycles, at most 7.007 | 7.000, also with status packets between sectors; all 12 bench runs pass | `bench-ports-1` |
+| latency at most 34 cycles without contention | 32 cycles to the round unit's output, asserted for every granule; a granule can wait up to 8 more cycles for the write port behind status entries | `bench-ports-1` |
+| coverage: 90% of lines and branches | 100% of lines, 99.5% of branches | `bench-ports-1` |
 | mutants: 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (5 survivors) | `bench-ports-1` |
-| about 62,000 placed instances | 63,004 cells at synthesis, 61,093 placed | `n2-place-1` |
+| about 62,000 placed instances | 68,481 cells at synthesis, 66,572 placed | `n2-grt-2` |
 | outline 3:2 at 56% | die 229.608 x 153.090 µm (35,150.7 µm², 1.4998:1), core 220.968 x 144.450 µm at 56.10%, frozen in `flow/levels/auriga_cep_n2_outline.mk` | `n2-place-1` |
-| placed setup at SS, margin 0 | func and capture +32.1 ps, shift +727.9 ps, worst path in the tweak unit | `n2-place-1` |
+| placed setup at SS, margin 0 | func and capture +14.7 ps, shift +462.0 ps, worst path in the tweak unit; +37.0 ps after the tree, +5.5 ps at global route with no overflow | `n2-grt-2` |
 | engine column local density, aim 55% | 84.8 µm wide, 40.7% mean, 52.6% at the 95th percentile | `n2-place-1` |
-| static drop at most 3% | 2.50% on VDD estimated before routing, about 2.9% scaled by release-8's ratio | `n2-ir-1` |
+| static drop at most 3% | 2.53% on VDD estimated before routing, about 2.9% scaled by release-8's ratio | `n2-grt-2`, `n2-ir-1` |
 
 The two round units share the engine column, and the placer mixes their
-cells in patches instead of placing the second beside the first. Neither
-the round loops (+97.0 and +61.2 ps) nor the dispatcher's fan-out to them
+cells in patches instead of placing the second beside the first. In
+`n2-place-1`, on the RTL before the port mends, neither the round loops (+97.0 and +61.2 ps) nor the dispatcher's fan-out to them
 (+675 ps) limits timing at placement. The known path of release 1.2, the
 packer's ready into the ingress load enable, is +195.0 ps at the
 derivative's placement (+101.1 ps at auriga_cep's) and not among the
