@@ -91,11 +91,11 @@ eco-route-cases:
 		case $$case in \
 		once) [ $$rc = 0 ] && [ $$calls = 2 ] && grep -q "^after:" $$case.rpt \
 			&& grep -q "^route attempt 1 stopped with DRT-1231 on: u_config" $$case.rpt || exit 1 ;; \
-		always) [ $$rc = 1 ] && [ $$calls = 3 ] && grep -q "stopped in all 3 attempts" $$case.out || exit 1 ;; \
+		always) [ $$rc = 1 ] && [ $$calls = 2 ] && grep -q "stopped in both attempts" $$case.out || exit 1 ;; \
 		other|garbled) [ $$rc = 1 ] && [ $$calls = 1 ] || exit 1 ;; \
 		esac; \
 	done
-	echo "eco-route-cases: routed again after one stop, failed the three bad cases, as it must"
+	echo "eco-route-cases: routed every signal net again after one stop, failed the three bad cases, as it must"
 
 # Landing checks, as .ci/run calls them
 ci:

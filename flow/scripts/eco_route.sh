@@ -7,10 +7,11 @@
 # in the environment.
 #
 # Attempt 1 routes as the pass left it. If the router stops with DRT-1231,
-# the nets on the pins it named lose their wires and attempt 2 routes them
-# again; pins named by later stops are added. Attempt 3 takes the wires of
-# every signal net and keeps the guides. Any other stop, a DRT-1231 line
-# that cannot be read, or a stop in the last attempt fails the stage.
+# attempt 2 takes the wires of every signal net and keeps the guides; the
+# pins that attempt 1 named are written to the report. (Taking only the
+# named nets' wires stopped again on another scan enable pin, after
+# 78 minutes, in release-9.) Any other stop, a DRT-1231 line that cannot
+# be read, or a stop in attempt 2 fails the stage.
 set -u
 [ $# -eq 4 ] || { echo "usage: eco_route.sh GRT_ODB OUTPUT_ODB REPORT LOG_ROOT" >&2; exit 2; }
 grt_odb=$1 output_odb=$2 report=$3 log_root=$4
@@ -20,10 +21,10 @@ grt_odb=$1 output_odb=$2 report=$3 log_root=$4
 script=$(dirname "$0")/eco_route.tcl
 pins=${log_root}_rip_pins.txt
 : > "$pins"
-for attempt in 1 2 3; do
+for attempt in 1 2; do
 	log=${log_root}_route_$attempt.log
 	rip_all=0
-	[ $attempt = 3 ] && rip_all=1
+	[ $attempt = 2 ] && rip_all=1
 	echo "route attempt $attempt" >> "$report"
 	if ODB=$grt_odb OUTPUT_ODB=$output_odb REPORT=$report RIP_PINS=$pins RIP_ALL=$rip_all \
 		$OPENROAD "$script" > "$log" 2>&1; then
@@ -45,5 +46,5 @@ for attempt in 1 2 3; do
 	sort -u -o "$pins" "$pins"
 	echo "route attempt $attempt stopped with DRT-1231 on: $(echo $named)" | tee -a "$report"
 done
-echo "eco_route.sh: the router stopped in all 3 attempts (logs ${log_root}_route_*.log)" >&2
+echo "eco_route.sh: the router stopped in both attempts (logs ${log_root}_route_*.log)" >&2
 exit 1

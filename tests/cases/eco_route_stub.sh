@@ -3,7 +3,7 @@
 # (mk/verify.mk): it plays the router's stops that eco_route.sh must handle.
 # STUB_CASE picks the play:
 #   once    attempt 1 stops with DRT-1231 on one pin; a later attempt that
-#           was given the pin in RIP_PINS succeeds
+#           was given the pin in RIP_PINS and RIP_ALL=1 succeeds
 #   always  every attempt stops with DRT-1231
 #   other   the attempt stops with another error
 #   garbled a DRT-1231 line that names no pin
@@ -13,7 +13,7 @@ echo call >> "$STUB_CALLS"
 pin='u_config.tweak_key_high\[45\]$_DFF_P_/SE'
 case $STUB_CASE in
 once)
-	if grep -qxF "$pin" "$RIP_PINS"; then
+	if [ "$RIP_ALL" = 1 ] && grep -qxF "$pin" "$RIP_PINS"; then
 		echo "after: 0 slew and 0 capacitance violations, setup WNS 1.0 ps, hold WNS 9.0 ps" >> "$REPORT"
 		exit 0
 	fi
