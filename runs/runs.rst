@@ -531,3 +531,13 @@ includes taps and tie cells.
      - n/r
      - 
      - n2-grt-2.rst
+   * - release-9
+     - 0641e4d
+     - clean ``make signoff NUM_CORES=10`` of the mended RTL: 53,226 cells at synthesis, 52,238 placed; +36.9 ps after the tree, 741 hold buffers; +5.7 ps at global route, 187 hold buffers, no overflow; detailed route 0 violations; extracted setup -22.8 ps into the gap queue (+15.3 ps on the estimate); RC mean 1.76%, 95th 4.05%, WNS 33.5 ps apart (limit 20); the ECO's timing pass stopped twice with DRT-1231 on ``scan_en`` branches, and the machine was shut down in the third attempt
+     - -22.8 (routed)
+     - n/r
+     - n/r
+     - 0
+     - 0
+     - 
+     - release-9.rst
