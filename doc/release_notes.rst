@@ -34,10 +34,11 @@ status beats, and at N = 2 and 3 one       14.44, 14.92 and 15.39 cycles per gra
 granule may wait for the write port        times N at N = 1, 2 and 3
 a two-entry skid buffer in the fab         the port offered a beat every second
 output, which reads the FIFO every cycle   ``fab_clk`` cycle
-after a DRT-1231 stop the ECO routes       in release-9, a second attempt with only
-every signal net again from the guides     the named nets' wires taken stopped again
-                                           on another ``scan_en`` branch, 78 minutes
-                                           in
+each ECO route takes every signal net's    every incremental ECO route stopped with
+wires and routes it again from the         DRT-1231 on a ``scan_en`` branch, and in
+guides                                     release-9 a second attempt with only the
+                                           named nets' wires taken stopped again on
+                                           another, 78 minutes in
 =========================================  ==========================================
 
 Release 1.3 needs one clean ``make signoff`` of main from a fresh clone,

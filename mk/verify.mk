@@ -81,21 +81,20 @@ eco-route-cases:
 	mkdir -p $(ECO_CASE_DIR)
 	touch $(ECO_CASE_DIR)/grt.odb
 	set -u; cd $(ECO_CASE_DIR); \
-	for case in once always other garbled; do \
+	for case in clean stop other; do \
 		: > $$case.rpt; : > $$case.calls; \
 		if STUB_CASE=$$case STUB_CALLS=$$PWD/$$case.calls OPENROAD=$(PROJECT_DIR)/tests/cases/eco_route_stub.sh \
 			$(PROJECT_DIR)/flow/scripts/eco_route.sh grt.odb out.odb $$case.rpt $$case > $$case.out 2>&1; \
 		then rc=0; else rc=1; fi; \
 		calls=$$(wc -l < $$case.calls); \
-		echo "$$case: exit $$rc after $$calls attempts"; \
+		echo "$$case: exit $$rc after $$calls routes"; \
 		case $$case in \
-		once) [ $$rc = 0 ] && [ $$calls = 2 ] && grep -q "^after:" $$case.rpt \
-			&& grep -q "^route attempt 1 stopped with DRT-1231 on: u_config" $$case.rpt || exit 1 ;; \
-		always) [ $$rc = 1 ] && [ $$calls = 2 ] && grep -q "stopped in both attempts" $$case.out || exit 1 ;; \
-		other|garbled) [ $$rc = 1 ] && [ $$calls = 1 ] || exit 1 ;; \
+		clean) [ $$rc = 0 ] && [ $$calls = 1 ] && grep -q "^after:" $$case.rpt || exit 1 ;; \
+		stop) [ $$rc = 1 ] && [ $$calls = 1 ] && grep -q "^route stopped with DRT-1231 on: u_config" $$case.rpt || exit 1 ;; \
+		other) [ $$rc = 1 ] && [ $$calls = 1 ] || exit 1 ;; \
 		esac; \
 	done
-	echo "eco-route-cases: routed every signal net again after one stop, failed the three bad cases, as it must"
+	echo "eco-route-cases: routed every signal net once, failed both stops, as it must"
 
 # Landing checks, as .ci/run calls them
 ci:

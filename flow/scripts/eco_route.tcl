@@ -60,8 +60,10 @@ source $platform/fastroute.tcl
 # database the scan_en wire ends on the M2 strap of the SE pin of
 # u_config.tweak_key_high[45] at x = 29.079 um, the clips of the third
 # iteration begin at x = 29.070 um, and the pin's access points lie further
-# west. The nets on the named pins therefore lose their wires and are routed
-# again from their guides.
+# west. Such stops came on every incremental route of this block's ECO, so
+# eco_route.sh sets RIP_ALL: every signal net that has guides loses its
+# wires and is routed again from them. A net with wires and no guides
+# keeps its wires, and is counted.
 set ripped {}
 if { $::env(RIP_PINS) ne "" } {
   foreach name [read_list $::env(RIP_PINS)] {
@@ -77,10 +79,16 @@ if { $::env(RIP_PINS) ne "" } {
     lappend ripped [$iterm getNet]
   }
 }
+set unguided 0
 if { $::env(RIP_ALL) } {
   foreach net [$block getNets] {
-    if { [$net getSigType] ni {POWER GROUND} } {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [llength [$net getGuides]] > 0 } {
       lappend ripped $net
+    } elseif { [$net getWire] ne "NULL" } {
+      incr unguided
     }
   }
 }
@@ -95,7 +103,7 @@ foreach net $ripped {
   }
 }
 if { [llength $ripped] > 0 } {
-  set line "nets rerouted after DRT-1231: [llength $ripped] (every signal net: $::env(RIP_ALL))"
+  set line "nets rerouted from their guides: [llength $ripped] (every signal net: $::env(RIP_ALL); $unguided nets with wires and no guides kept theirs)"
   puts "eco_route: $line"
   lappend ::report_lines $line
 }
