@@ -95,7 +95,11 @@ final: route
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/eco
 ECO_REPORTS := $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/eco
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN_NAME)/eco
-ECO_PASSES ?= 2
+# One timing pass: its route takes every signal wire, so a second pass
+# costs a whole route again, and on release-10's database the second pass's
+# repair stopped with GRT-0703 in the incremental global route. Setup
+# misses left after it go to the Vt pass, which needs no routing.
+ECO_PASSES ?= 1
 ECO_CLEAN := ^after: 0 slew and 0 capacitance violations, setup WNS [0-9.]+ ps, hold WNS [0-9.]+ ps$$
 ECO_TIMING_MET := ^after: [0-9]+ slew and [0-9]+ capacitance violations, setup WNS [0-9.]+ ps, hold WNS [0-9.]+ ps$$
 ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PLATFORM_OUT=$(PLATFORM_OUT) FLOW_DIR=$(PROJECT_DIR)/flow
@@ -121,8 +125,18 @@ eco: final
 		if echo "$$after" | grep -Eq "$(ECO_CLEAN)"; then clean=1; break; fi; \
 		if [ $$pass != 0 ] && echo "$$after" | grep -Eq "$(ECO_TIMING_MET)"; then break; fi; \
 	done; \
+	if [ $$clean = 0 ] && ! echo "$$after" | grep -Eq "$(ECO_TIMING_MET)"; then \
+		ODB=$$input SPEF=$${input%.odb}.spef OUTPUT_ODB=$(ECO_RESULTS)/6_eco_vt.odb \
+			REPORT=$(ECO_REPORTS)/eco_vt.rpt $(ECO_ENV) \
+			$(OPENROAD) flow/scripts/eco_vt.tcl > $(ECO_LOGS)/eco_vt.log 2>&1 \
+			|| { tail -30 $(ECO_LOGS)/eco_vt.log; exit 1; }; \
+		{ echo "Vt pass"; cat $(ECO_REPORTS)/eco_vt.rpt; } | tee -a $(ECO_REPORTS)/eco.rpt; \
+		input=$(ECO_RESULTS)/6_eco_vt.odb; \
+		after=$$(grep "^after:" $(ECO_REPORTS)/eco_vt.rpt) || { echo "eco: the Vt pass wrote no figures after"; exit 1; }; \
+		if echo "$$after" | grep -Eq "$(ECO_CLEAN)"; then clean=1; fi; \
+	fi; \
 	if [ $$clean = 0 ]; then \
-		echo "$$after" | grep -Eq "$(ECO_TIMING_MET)" || { echo "eco: timing misses left after $(ECO_PASSES) passes: $$after"; exit 1; }; \
+		echo "$$after" | grep -Eq "$(ECO_TIMING_MET)" || { echo "eco: timing misses left after $(ECO_PASSES) passes and the Vt pass: $$after"; exit 1; }; \
 		ODB=$$input SPEF=$${input%.odb}.spef OUTPUT_ODB=$(ECO_RESULTS)/6_eco_loads.odb \
 			REPORT=$(ECO_REPORTS)/eco_loads.rpt $(ECO_ENV) \
 			$(OPENROAD) flow/scripts/eco_loads.tcl > $(ECO_LOGS)/eco_loads.log 2>&1 \
