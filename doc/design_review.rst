@@ -244,10 +244,13 @@ A check that has not run yet is marked planned.
        a whole route is lost.
      - The ``scan_en`` wire ends on the pin just inside the edge of a clip
        of the router's third iteration while the pin's access points lie
-       outside it. This is the router's own limit, so the second attempt
-       stays. Not prevented.
+       outside it. This is the router's own limit. Since 9f3fcd1 each ECO
+       route takes every signal wire and routes from the guides. Avoided,
+       not prevented.
      - eco-restart-1: the stop came where the database predicted, and the
-       second attempt routed to 0 violations
+       second attempt routed to 0 violations; release-9: two stops on
+       other ``scan_en`` branches; release-10: the route of every net, 56
+       minutes, no stop
    * - D5
      - minor
      - Every incremental detailed route walks the whole die in its first

@@ -37,19 +37,19 @@ uncertainty on both clocks. Scan shift runs both clocks at 100 MHz.
 
 The chip balances its clocks against the block's insertion delay, the mean
 arrival at the block's registers from its clock pin. The table gives it
-per corner with the extracted parasitics of run release-8
+per corner with the extracted parasitics of run release-10
 (``clock_arrivals.tcl``, ``make clock-arrivals``), with the spread of the
 registers' arrivals and the SRAM clocks, which arrive early on purpose.
 
 ============  ======  ===============  =================  =======  =================
 clock         corner  insertion delay  register arrivals  spread   SRAM clock pins
 ============  ======  ===============  =================  =======  =================
-``core_clk``  SS      332.5 ps         311.8 to 362.4 ps  50.5 ps  219.6 to 240.0 ps
-              TT      251.8 ps         235.9 to 279.3 ps  43.4 ps  167.8 to 185.9 ps
-              FF      206.0 ps         191.5 to 231.8 ps  40.3 ps  138.0 to 155.1 ps
-``fab_clk``   SS      186.4 ps         180.4 to 192.7 ps  12.3 ps  83.4 to 84.0 ps
-              TT      138.0 ps         132.6 to 143.7 ps  11.1 ps  60.5 to 61.6 ps
-              FF      110.4 ps         105.2 to 116.0 ps  10.8 ps  47.2 to 48.8 ps
+``core_clk``  SS      338.8 ps         324.4 to 369.5 ps  45.1 ps  227.9 to 250.5 ps
+              TT      256.3 ps         243.6 to 284.6 ps  41.0 ps  173.2 to 189.8 ps
+              FF      209.5 ps         197.7 to 236.7 ps  39.0 ps  142.0 to 155.4 ps
+``fab_clk``   SS      195.0 ps         190.0 to 202.2 ps  12.2 ps  88.5 to 88.6 ps
+              TT      145.9 ps         140.0 to 152.7 ps  12.7 ps  63.5 to 65.6 ps
+              FF      118.2 ps         111.6 to 124.9 ps  13.3 ps  49.5 to 52.9 ps
 ============  ======  ===============  =================  =======  =================
 
 
@@ -138,7 +138,7 @@ and on M5 on the south edge. Inside the block M2 to M7
 carry signals and M8 and M9 carry power, so the chip cannot route over the
 block. Every pin with its side, layer and position is listed in the pin
 table below, which ``make handoff`` writes from the routed database
-(runs release-3, release-4 and release-8 wrote the same table). The abstract LEF gives the same pins with their shapes.
+(run release-10; the scan ports on the south edge moved from release 1.2's places, and every other pin stands where it stood). The abstract LEF gives the same pins with their shapes.
 
 .. include:: ../handoff/auriga_cep_pins.rst
 
@@ -167,7 +167,7 @@ of each flop, and the set-up and load procedures.
 ``scan_en`` is timed in shift only, against both clocks at 10 ns with its
 3 ns port budget; func and capture hold it at 0. After it changes at the
 port it settles at every ``SE`` pin within the times below, measured on
-the extracted ECO database of run release-8 (``make path-reports``, 8,172
+the extracted ECO database of run release-10 (``make path-reports``, 8,671
 timed endpoints). The tester must let it settle for the latest time
 before the first clock edge that relies on it, in particular before the
 launch edge of a launch-off-capture pattern.
@@ -176,15 +176,15 @@ launch edge of a launch-off-capture pattern.
 corner  latest arrival      earliest arrival    worst setup slack    worst hold slack
         after the port      after the port      in shift             in shift
 ======  ==================  ==================  ===================  ===================
-SS      3,132.5 ps          278.7 ps            +878.2 ps            +120.6 ps
-FF      1,726.8 ps          140.6 ps            +2,259.2 ps          +25.5 ps
+SS      3,512.6 ps          283.5 ps            +603.9 ps            +111.6 ps
+FF      1,913.2 ps          142.2 ps            +2,133.3 ps          +26.1 ps
 ======  ==================  ==================  ===================  ===================
 
-The latest arrival is at ``u_efifo.u_write_sync.stage1[1]``. The network
+The latest arrival is at ``u_ingress.gap_first[13]``. The network
 is a chain of repair buffers, not a balanced tree (22 in series on the
 path to ``scan_out[0]`` in release-3; see Open items), so it is slow.
-The worst setup slack from ``scan_en`` in shift is +878.2 ps at SS
-(release-8).
+The worst setup slack from ``scan_en`` in shift is +603.9 ps at SS
+(release-10).
 
 
 Reading the egress
@@ -247,12 +247,12 @@ two 64x256 key SRAMs                           2 x 3 mW                      spe
                                                                              limits
 two 128x64 FIFO register files                 2 x 2 mW                      specification's
                                                                              limits
-whole block, typical corner, workload          79.7 mW                       release-8
-of which the eight macros                      56.1 mW (estimate)            release-8
-of which standard cells                        23.6 mW, clock tree 8.0 mW    release-8
-leakage, typical corner                        1.10 mW                       release-8
-worst static drop, VDD                         2.18% (15.3 mV)               release-8
-worst static drop, VSS                         1.71% (12.0 mV)               release-8
+whole block, typical corner, workload          80.6 mW                       release-10
+of which the eight macros                      56.1 mW (estimate)            release-10
+of which standard cells                        24.5 mW, clock tree 8.4 mW    release-10
+leakage, typical corner                        1.11 mW                       release-10
+worst static drop, VDD                         2.17% (15.2 mV)               release-10
+worst static drop, VSS                         1.70% (11.9 mV)               release-10
 =============================================  ============================  ===================
 
 Sign-off measured the whole block at 1.1 GHz with the activity of the
@@ -307,15 +307,22 @@ the shift models only: shift times it, and func holds it at 0.
 Open items
 ----------
 
-- Hold inside the block is +12.3 ps at FF (release-8), on a path in the
-  fab output from ``u_fab.packet_tuser[8]`` to ``u_fab.m_axis_tuser[0]``
-  (+12.7 ps on core_clk, in the egress writer). Flat timing in the
-  parent reads hold 4 to 6 ps worse, so about +6 ps is left there.
-- ``scan_en`` settles slowly (3.1 ns at SS) because its network is a chain
+- Hold inside the block is +6.7 ps at FF at sign-off (release-10); the
+  hand-off's own timing report (``timing/paths_func_hold_fast.rpt``) reads
+  +4.7 ps on a path from ``scan_in[3]`` to the SI pin of
+  ``u_ingress.pkt_length[9]``. Flat timing in the parent reads hold 4 to
+  6 ps worse, which leaves between about -1 and +3 ps there, under the
+  8 ps that the block aims to keep.
+- ``scan_en`` settles slowly (3.5 ns at SS) because its network is a chain
   of buffers; the shift budget holds it.
 - Eight blocks at N = 1 carry 80.5 Gb/s, half of the DPU's 160 Gb/s. N = 2
   needs a larger outline and a new run.
 - The SRAM timing and power rest on typical-only views and are estimates.
+- The views in ``handoff/`` were written by release-10, the run of release
+  1.3, and committed in e342109. ``signoff run --release`` from the
+  release commit found all eight equal to that run's build. The Liberty
+  models, LEF and pin table changed with the mended RTL and the new
+  layout.
 - The views in ``handoff/`` were written by release-8, the run of release
   1.2. Its sign-off run, run again on its build with the views committed
   (942df58), and ``signoff run --release`` from the release commit

@@ -541,3 +541,13 @@ includes taps and tie cells.
      - 0
      - 
      - release-9.rst
+   * - release-10
+     - a3d900d, then b26b3c3
+     - ``make signoff NUM_CORES=12`` on an empty build: the stages to the routed database give release-9's figures; the ECO's route of every signal net from the guides (9f3fcd1) routed clean in 56 minutes with no DRT-1231 stop, and read setup -13.8 ps where the estimate gave +0.8 ps; pass 2 stopped with GRT-0703; the Vt pass (b26b3c3, by hand) swapped 77 cells to SLVT, setup +4.2 ps, hold +4.2 ps; sign-off failed only ``rebuilt`` (setup +4.2 ps, hold +6.7 ps, 80.6 mW); steps 11 passed, 2 failed (signoff-run, rc-correlation: WNS 33.5 ps apart, mean 1.76%, 95th 4.05%); the run of release 1.3
+     - +4.2
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 7,811
+     - release-10.rst

@@ -10,9 +10,9 @@ slots and sector settings and are answered with status packets on egress. The
 block is implemented flat on ASAP7 with eight SRAM macros, through
 OpenROAD-flow-scripts with the hook scripts in `flow/`.
 
-![routed layout by unit](runs/release-8-units.png)
+![routed layout by unit](runs/release-10-units.png)
 
-The picture is the routed block of run `release-8` (one round unit),
+The picture is the routed block of run `release-10` (one round unit),
 with its standard cells coloured by unit (`make image-units`). Blocks
 enter on the west edge, whose pins run in bit order from y 58 to 142 µm,
 into the ingress stage and realigner, which sit beside the tweak unit.
@@ -22,6 +22,8 @@ them. The round unit fills the south-east, and the egress writer, the
 FIFO register files and the fab output lead to the egress pins on the
 east edge (y 28 to 101 µm). Combinational cells carry no unit name in the
 flat netlist, so their unit is taken from the registers they connect to.
+The ingress cells at the north-east corner are the flush timer's gap
+queue (see Open).
 
 ## Status
 
@@ -31,66 +33,65 @@ its own sign-off configuration in `signoff/`.
 
 | level | round units | granule every | stage reached | figures from |
 |---|---|---|---|---|
-| `auriga_cep` | 1 | 14 core cycles | signed off as release 1.2 (2097fa5) | `release-8`, and `eco-restart-1` for the ECO on main |
-| `auriga_cep_n2` | 2 | 7 core cycles | bench, coverage and mutants pass; placed on its frozen outline and globally routed without overflow | `bench-n2`, `n2-place-1`, `n2-ir-1`, `n2-grt-1` |
+| `auriga_cep` | 1 | 14 core cycles | release 1.3 (e342109): the mended RTL laid out again and signed off, with the WNS correlation target missed | `release-10`, `bench-ports-1` |
+| `auriga_cep_n2` | 2 | 7 core cycles | bench, coverage and mutants pass; placed on its frozen outline and globally routed without overflow | `bench-ports-1`, `n2-place-1`, `n2-ir-1`, `n2-grt-2` |
 
-Release 1.2 is commit 2097fa5, and it is signed off: `signoff run
---release` gives **SIGNOFF PASS** in func, shift and capture at the slow,
-typical and fast corners, and the project's own steps end `signoff steps:
-13 passed, 0 failed`, with both correlation figures met. Run `release-8`
-built it: a clean `make signoff NUM_CORES=10` of 609a92d from a fresh
-clone and an empty build folder, in one go from synthesis to the ECO's
-GDS (5 h 2 min, `runs/release-8.rst`). 942df58 adds the Liberty models
-and the sign-off record that release-8 wrote, and 2097fa5 empties
-`signoff/pending`; neither changes the flow. Release-8's own steps were
-stopped in path-reports, so the 13 steps were run again from a checkout
-of 942df58 on the same build folder, and the release verdict was taken
-from a clean checkout of 2097fa5 on that build (`SIGNOFF PASS auriga_cep: 31 passed`, the lock, the rebuilt views 8 of 8 and the record 18 of 18 among them). No
-second clean run of the release commit has been made.
+Release 1.3 is commit e342109. `signoff run --release` on run
+`release-10`'s build, from a clean clone of that commit beside the lock,
+gives **SIGNOFF PASS** in func, shift and capture at the slow, typical
+and fast corners (`SIGNOFF PASS auriga_cep: 31 passed; not applicable: frozen, antenna, levels`, with the lock, the rebuilt views 8 of 8 and the record 22 of 22 among them). Run `release-10` built it: `make signoff
+NUM_CORES=12` on an empty build folder from a3d900d, with the ECO's route
+change (9f3fcd1) in place before the ECO began. The ECO's second timing
+pass then stopped with GRT-0703, so b26b3c3 replaced it with the Vt pass,
+and the rest of the ECO stage and the 13 sign-off steps were run by hand
+from b26b3c3 with the recipe's commands on the same build: `signoff
+steps: 11 passed, 2 failed`. The two failures were `signoff-run`, whose
+only failed check was `rebuilt` until e342109 committed the new views,
+and `rc-correlation`, whose WNS figure misses its target (below). No
+clean run of the release commit in one go has been made. Up to the ECO's
+timing pass, release-10 gave every figure that release-9 recorded
+(`runs/release-10.rst`).
 
-Release 1.2 changes from 1.1 (23ddb2f, run `release-4`): before global
-routing, the weak drivers of near-critical nets with 16 or more loads or
-over 80 µm become cells of twice the drive; the global-route margin is
-5 ps; the ECO starts with a clock pass that swaps the clock buffers of
-late gated branches to SLVT; and each ECO pass routes in a session of its
-own and routes again after a DRT-1231 stop. The release notes
-(`doc/release_notes.rst`) give each change with its reason. The attempts
-that led to them (`release-5` to `release-7`, `gr-margin-1`, `gr-long-1`,
-`eco-clock-1`) are recorded in `runs/`, and the specification (RC table
-and fanout, Clock trees) sums them up.
+Release 1.3 changes from 1.2 (2097fa5, run `release-8`): the RTL mends
+of the flush timer, the status rate and the egress rate (see Main since
+release 1.2 below); each ECO route takes every signal net's wires and
+routes from the guides, since every incremental route of this block
+stopped with DRT-1231; the ECO makes one timing pass, and setup misses
+left after its route go to a Vt pass that swaps the worst paths' cells
+to SLVT without moving a wire. The release notes
+(`doc/release_notes.rst`) give each change with its reason.
 
 RTL freeze was declared at commit f5327c2. Three faults found at the
-ports after release 1.2 changed the RTL since (merged at 0641e4d, see
-below), and the block is laid out again on the same outline. The
-outline was frozen at RTL freeze and is drawn with a 3:2 die around the
-frozen core area (`make outline`, `flow/outline.mk`): die
-219.078 x 146.070 µm (32,000.7 µm²), core 210.438 x 137.430 µm at 56.35%
-utilization.
+ports after release 1.2 changed the RTL since (merged at 0641e4d), and
+the block was laid out again on the same outline. The outline was frozen
+at RTL freeze and is drawn with a 3:2 die around the frozen core area
+(`make outline`, `flow/outline.mk`): die 219.078 x 146.070 µm
+(32,000.7 µm²), core 210.438 x 137.430 µm at 56.35% utilization.
 
-Figures come from `release-8`, the run of release 1.2, except where
-another run is named. Figures that involve the SRAMs rest on their
-typical-only Liberty views and are estimates.
+Figures come from `release-10`, except where another run is named.
+Figures that involve the SRAMs rest on their typical-only Liberty views
+and are estimates.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core_clk 909 ps at SS, 5% OCV, 25 ps setup uncertainty | setup slack +7.4 ps in func and capture, +731.9 ps in shift, +180.8 ps at TT, extracted | `release-8` |
-| fab_clk 1.0 ns | included in the same figures | `release-8` |
-| hold at SS and FF, 8 ps uncertainty | hold slack +12.3 ps at FF (+33.7 ps at SS), against the aim of +8 ps at FF for flat timing in the parent | `release-8` |
-| scan shift at 100 MHz | shift mode timed at 10 ns, +731.9 ps, with `scan_en` timed too (latest arrival 3,132.5 ps after the port at SS, `make path-reports`); every chain shifts patterns in simulation on the routed netlist (`make scan-sim`, 7 x 1,090 and 1 x 511 flops) | `release-8` |
-| one granule every 14/N core cycles | 14.000 cycles with N = 1, also with status packets between sectors | `bench-ports-1` |
+| core_clk 909 ps at SS, 5% OCV, 25 ps setup uncertainty | setup slack +4.2 ps in func and capture, +603.9 ps in shift, +148.9 ps at TT, extracted | `release-10` |
+| fab_clk 1.0 ns | included in the same figures | `release-10` |
+| hold at SS and FF, 8 ps uncertainty | hold slack +6.7 ps at FF (+21.9 ps at SS), under the aim of +8 ps at FF for flat timing in the parent | `release-10` |
+| scan shift at 100 MHz | shift mode timed at 10 ns, +603.9 ps, with `scan_en` timed too (latest arrival 3,512.6 ps after the port at SS, `make path-reports`); every chain shifts patterns in simulation on the routed netlist (`make scan-sim`, 7 chains of 1,134 or 1,135 flops and one of 699) | `release-10` |
+| one granule every 14/N core cycles | 14.000 cycles with N = 1, also with status packets between sectors | `bench-ports-1`, sign-off bench of `release-10` |
 | latency at most 34 cycles, staging read to FIFO write, without contention | 33 cycles; the egress writer asserts 32 cycles to the round unit's output for every granule, and 33 to the write at N = 1 | `bench-ports-1` |
-| coverage: 90% of lines and branches | 100% of lines, 99.6% of branches | `release-8` |
-| about 50,000 placed instances | 51,443 placed cells with repair and the clock tree, 44,592 logic cells | `release-8` |
-| outline 3:2 at 56% utilization at RTL freeze, die area at most 32,100 µm² | die 219.078 x 146.070 µm (1.4998:1, 32,000.7 µm²), core 210.438 x 137.430 µm at 56.35% from the placed scan netlist; 57.9% at the end | `make outline`, `release-8` |
-| SLVT at most 25% of cells | 0.6% (301 of 51,309 cells) | `release-8` |
-| static IR drop at most 3% per rail | VDD 2.18% (15.3 mV), VSS 1.71% (12.0 mV), fed from bumps on 50 µm lattices | `release-8` |
-| signals on M2 to M7, M8 and M9 power only | no signal wire above M7 | `release-8` |
-| DRC and LVS | 0 violations in the rules that stock blocks keep (42,790 markers in 16 rules that stock blocks break too are not judged), on the 66 of 330 windows that sign-off draws; LVS by connectivity, since the kit has no device deck | `release-8` |
-| RC fit: 5% mean, 10% for 95% of the 1,000 worst paths | 0.96% mean, 2.33% at the 95th percentile, extracted with the kit's resistances | `release-8` |
-| routed, extracted WNS within 20 ps of global route | +11.3 ps estimated at global route, +6.5 ps extracted, 4.8 ps apart | `release-8` |
-| register skew of core_clk at SS, aim 60 ps | 50.5 ps (core_clk; 43.4 ps at TT, 40.3 ps at FF), 12.3 ps (fab_clk), own script on the extracted design | `release-8` |
-| hold buffers, aim fewer than 1,500 | 1,071: 753 after the tree, 110 at global route, 208 in the ECO | `release-8` |
-| power (no target) | 79.7 mW at 1.1 GHz with the workload's activity, of which SRAMs 56.1 mW (estimate) | `release-8` |
+| coverage: 90% of lines and branches | 100% of lines, 99.5% of branches | `release-10` |
+| about 50,000 placed instances | 55,522 placed cells with repair and the clock tree, 48,106 logic cells | `release-10` |
+| outline 3:2 at 56% utilization at RTL freeze, die area at most 32,100 µm² | die 219.078 x 146.070 µm (1.4998:1, 32,000.7 µm²), core 210.438 x 137.430 µm at 56.35% from the placed scan netlist at RTL freeze; 59.6% at the end | `make outline`, `release-10` |
+| SLVT at most 25% of cells | 1.0% (567 of 55,388 cells) | `release-10` |
+| static IR drop at most 3% per rail | 2.17% (15.2 mV) on the worst rail, fed from bumps on 50 µm lattices | `release-10` |
+| signals on M2 to M7, M8 and M9 power only | no signal wire above M7 | `release-10` |
+| DRC and LVS | 0 violations in the rules that stock blocks keep (42,715 markers in 16 rules that stock blocks break too are not judged), on the 66 of 330 windows that sign-off draws; LVS by connectivity, since the kit has no device deck | `release-10` |
+| RC fit: 5% mean, 10% for 95% of the 1,000 worst paths | 1.76% mean, 4.05% at the 95th percentile, extracted with the kit's resistances | `release-10` |
+| routed, extracted WNS within 20 ps of global route | **missed**: +10.7 ps estimated at global route, -22.8 ps extracted before the ECO, 33.5 ps apart (see Open) | `release-10` |
+| register skew of core_clk at SS, aim 60 ps | 45.1 ps (core_clk; 41.0 ps at TT, 39.0 ps at FF), 12.2 ps (fab_clk), own script on the extracted design | `release-10` |
+| hold buffers, aim fewer than 1,500 | 1,026: 741 after the tree, 187 at global route, 98 in the ECO | `release-10` |
+| power (no target) | 80.6 mW at 1.1 GHz with the workload's activity, of which SRAMs 56.1 mW (estimate) | `release-10` |
 
 The runs are described in `runs/`, and `runs/runs.rst` has the table of
 all of them.
@@ -115,8 +116,8 @@ random simulation instead of a proof.
 
 ### Main since release 1.2
 
-Main mends three faults found at the ports of release 1.2's RTL, at
-every N. The flush timer now runs in the ingress stage on the beats as
+Release 1.3 mends three faults found at the ports of release 1.2's RTL,
+at every N. The flush timer runs in the ingress stage on the beats as
 they move at the port, so a block that waits inside, a joining block held
 behind a configuration packet and an overlong block no longer end or
 restart it at the wrong time. The egress packet table has eight entries
@@ -127,20 +128,8 @@ at N = 1 with three statuses after every sector). The fab output has a
 two-entry skid buffer and reads the FIFO every cycle, so it offers one
 beat per `fab_clk` cycle (100 beats took 200 cycles before). The bench
 checks each at N = 1 and 2, and each check fails on the earlier RTL (run
-`bench-ports-1`). The new layout needs no functional ECO, so no ECO
+`bench-ports-1`). The new layout needed no functional ECO, so no ECO
 patch or metal change was written.
-
-The ECO stage on main runs one timing pass. Its repair judges the nets
-that it changes on placement estimates with the fitted RC table, buffers
-the loads that the extraction still finds slow, and routes only an
-estimate with no miss. A stage restart on release-8's routed database
-(`eco-restart-1`, 8 threads) took 1 hour 55 minutes against release-8's
-3 hours 5 minutes, and sign-off of its result passed timing, layout and
-power with setup +10.0 ps and hold +11.7 ps. The router still stopped
-once with DRT-1231, on a `scan_en` wire that ends on an SE pin just
-inside the edge of one of its clips, and routed again (56 minutes). The
-flow before the ECO is that of release 1.2. No clean run of main has been
-made, so release 1.3 does not exist yet.
 
 ### Derivative `auriga_cep_n2`
 
@@ -171,45 +160,48 @@ worst paths, so the RTL was not changed.
 
 ### Open
 
-- The release views were written by release-8 itself, and its steps and
-  the release verdict were run again on its build from later commits
-  that change no flow file. A second clean run of the release commit,
-  which would rebuild the views from nothing and compare them, was not
-  made: it takes about 6 hours.
-- A clean `make signoff` of main, which would be release 1.3, was not
-  made. Release-8 took 5 hours 2 minutes to the ECO's GDS, 1 hour 57
-  minutes of it before the ECO. With the ECO of `eco-restart-1` and no
-  DRT-1231 stop a clean run would take about 4 hours with its steps; with
-  the stop, about 5 hours.
-- The DRT-1231 stop is not prevented. Its cause lies in the router's clip
-  boundaries, so the second route attempt stays, and it costs a whole
-  route (56 minutes on 8 threads). `detailed_route` has no option that
-  bounds an incremental route to the changed nets' region, so each route
-  walks the whole die in its first two iterations (about 21 minutes each).
-- The derivative is placed only. Its clock tree, routing, hold, routed
-  drop and sign-off are the next stage. Its estimated drop is near the
-  limit at the east FIFO register file, which lies 29.7 µm from its
+- The routed, extracted WNS misses its target: +10.7 ps on the
+  global-route estimate against -22.8 ps extracted before the ECO,
+  33.5 ps apart (limit 20 ps; `make rc-correlation` fails). The worst path
+  runs from `u_ingress.pkt_slot[12]` through the slot compare and the
+  check decision into the flush timer's gap queue (`gap_third[0]`). The
+  gap queue's 74 registers were placed at the north-east corner, about
+  110 µm from the ingress logic that drives them; the capture clock comes
+  from the other half of the tree and arrives 41 ps earlier extracted than
+  estimated (launch 29 ps), and two long data nets read about 16 ps slower
+  each. The ECO repaired the path; the fix of the correlation needs the
+  queue kept beside the ingress (or a shorter select path into it) and a
+  new layout. Both RC fit figures pass.
+- Hold inside the block is +6.7 ps at FF against the aim of +8 ps: flat
+  timing in a parent reads hold 4 to 6 ps worse, which leaves about +1 ps
+  there. The ECO's timing pass repaired hold to 12 ps on its estimate,
+  and the route of every net took it to +4.2 ps on its extraction; the Vt
+  pass cannot add hold buffers.
+- Release 1.3's ECO stage ran in two parts: the timing pass in the run,
+  the Vt pass and the rest by hand with the recipe's commands after the
+  second pass stopped with GRT-0703. A clean `make signoff` of the release
+  commit in one go was not run: it takes about 4 hours.
+- The DRT-1231 stop is avoided, not prevented: each ECO route takes every
+  signal wire and costs a whole route (56 minutes on 12 threads), since
+  `detailed_route` has no option that bounds an incremental route to the
+  changed nets.
+- The derivative is globally routed only. Its detailed routing, hold,
+  routed drop and sign-off are the next stage. Its estimated drop is near
+  the limit at the east FIFO register file, which lies 29.7 µm from its
   nearest VDD bump; the bump lattice is unchanged.
-- The derivative's bench leaves 5 mutant survivors (17 of 20 in control
-  logic). Two of them need new stimulus: closing a sector while the order
-  queue is full, and a fabric reset in the last 7 cycles before a
-  sector's last granule issues (`runs/bench-n2.rst`).
+- The derivative's bench leaves 5 mutant survivors (18 of 20 in control
+  logic; `runs/bench-ports-1.rst`), and `auriga_cep`'s 5 (90% and 90%);
+  the survivors are argued invisible at the ports, not proved.
 - `scan_en` reaches its `SE` pins through chains of repair buffers: the
   flow's constraints false-path its setup (it is static in the
   functional modes), so repair split the net at 32 loads without any
-  timing aim. Its latest arrival after the port is 3,132.5 ps at SS,
+  timing aim. Its latest arrival after the port is 3,512.6 ps at SS,
   inside the shift budget; a balanced tree was not built.
 - Eight blocks at N = 1 carry 80.5 Gb/s against the DPU's 160 Gb/s. The
   derivative at N = 2 carries 160.9 Gb/s and is not yet signed off.
-- Four mutant survivors (`runs/mutants-4.rst`). Checks for two of them
-  (staging-buffer alternation, clock gates open in reset) work only from
-  inside the design, which the sign-off's bench rules forbid; the other
-  two have no rule in the specification or change no reachable register.
-- DRC ran on 66 of the 330 windows that sign-off draws, and LVS traces
-  connectivity only, because the kit has no device deck. Figures that
-  involve the SRAMs rest on typical-only views and are estimates.
-- Hold inside the block is +12.3 ps at FF; flat timing in a parent reads
-  hold 4 to 6 ps worse, which leaves about +6 ps there.
+- DRC ran on 66 of the 330 windows that sign-off draws, and LVS
+  traces connectivity only, because the kit has no device deck. Figures
+  that involve the SRAMs rest on typical-only views and are estimates.
 
 ## Layout of the repository
 
@@ -265,12 +257,11 @@ Sign-off, outside CI because it takes hours:
     make signoff
 
 It builds the design from a clean checkout to GDS and through the ECO stage
-(`make eco`, which starts with a clock pass, repeats its timing pass on
-its own output while a slew, capacitance, setup or hold miss is left, up
-to two passes, and then buffers the loads that extraction still finds
-slow; each timing pass is routed in a session of its own by
-`flow/scripts/eco_route.sh`, which routes again from the pass's global
-route when the router stops with DRT-1231) and then
+(`make eco`, which starts with a clock pass, makes one timing pass
+routed in a session of its own by `flow/scripts/eco_route.sh`, which
+takes every signal net's wires and routes from the guides, then swaps the
+cells of paths that still miss setup to SLVT without rerouting (the Vt
+pass), and buffers the loads that extraction still finds slow) and then
 runs, in order: the hand-off views that need only the
 routed database (`make handoff-views`), which sign-off compares with the
 released ones in `handoff/`, `signoff run signoff/auriga_cep.toml`
