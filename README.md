@@ -250,7 +250,9 @@ simulations on the machine, CI took 18.2 minutes: auriga_cep's flow group
 early sign-off 1.6). On a clean clone of b62a83b, with the mended RTL,
 2 threads for each flow group and an ECO route on 10 threads beside it,
 it took 24.5 minutes (`ci: 19 passed, 0 failed`), and the derivative's
-group was the longest (24.2 minutes).
+group was the longest (24.2 minutes). On a clean clone of e342109, the
+release commit, with 2 threads for each flow group beside a sign-off run
+on 8 threads, it took 22.3 minutes (`ci: 19 passed, 0 failed`).
 
 Sign-off, outside CI because it takes hours:
 
