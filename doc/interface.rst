@@ -232,8 +232,9 @@ The timer of the open sector starts from the full timeout when the
 ``tlast`` beat of a block that joined it moves at the port, also when that
 block is then rewound. It does not count while a data block arrives, from
 the move of its first beat to the move of its ``tlast``. Other packets do
-not stop it. Key
-slots and sector settings can only be written. Every key slot is invalid
+not stop it. If it runs out while one of them arrives, the sector closes
+after that packet's ``tlast``. Key slots and sector settings can only be
+written. Every key slot is invalid
 after a core reset.
 
 
