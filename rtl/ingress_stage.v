@@ -178,33 +178,55 @@ module ingress_stage (
     end
 
     // Gap of every packet not yet checked, in port order. The skid pair and
-    // the check register hold three beats, so three entries are enough.
+    // the check register hold three beats, so three entries are enough. The
+    // entries sit in a ring and do not move: a packet writes its gap at the
+    // write pointer, and its check only advances the read pointer, so the
+    // check decision drives four flops here. The head's gap is copied into
+    // gap_first one cycle after each pop, from the read pointer and the
+    // entries alone. The stale copy in that cycle is never judged, because
+    // the packet just checked still sits in the check register, decided.
+    reg [23:0] gap_entry0;
+    reg [23:0] gap_entry1;
+    reg [23:0] gap_entry2;
     reg [23:0] gap_first;
-    reg [23:0] gap_second;
-    reg [23:0] gap_third;
     reg [1:0]  gap_count;
+    reg [1:0]  gap_read;
+    reg [1:0]  gap_write;
     wire       gap_pop;
     wire [1:0] gap_slot = gap_count - {1'b0, gap_pop};
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n) begin
             gap_count <= 2'd0;
-        else
+            gap_read <= 2'd0;
+            gap_write <= 2'd0;
+        end else begin
             gap_count <= gap_slot + {1'b0, moved_first};
+            if (gap_pop)
+                gap_read <= (gap_read == 2'd2) ? 2'd0 : gap_read + 2'd1;
+            if (moved_first)
+                gap_write <= (gap_write == 2'd2) ? 2'd0 : gap_write + 2'd1;
+        end
     end
 
     always @(posedge clk) begin
-        if (gap_pop) begin
-            gap_first <= gap_second;
-            gap_second <= gap_third;
-        end
-        if (moved_first) begin
-            case (gap_slot)
-                2'd0: gap_first <= gap;
-                2'd1: gap_second <= gap;
-                default: gap_third <= gap;
+        if (moved_first & (gap_write == 2'd0))
+            gap_entry0 <= gap;
+        if (moved_first & (gap_write == 2'd1))
+            gap_entry1 <= gap;
+        if (moved_first & (gap_write == 2'd2))
+            gap_entry2 <= gap;
+    end
+
+    always @(posedge clk) begin
+        if (moved_first & (gap_write == gap_read))
+            gap_first <= gap;
+        else
+            case (gap_read)
+                2'd0: gap_first <= gap_entry0;
+                2'd1: gap_first <= gap_entry1;
+                default: gap_first <= gap_entry2;
             endcase
-        end
     end
 
     // Beat decode
