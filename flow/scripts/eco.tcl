@@ -119,8 +119,11 @@ lappend ::report_lines "load buffers: [llength $load_nets]"
 repair_timing -setup -setup_margin 0
 
 # A parent that times the block flat reads hold inside it 4 to 6 ps worse
-# than the block alone, so hold is repaired to 12 ps here.
-repair_timing -hold -hold_margin 12
+# than the block alone, so sign-off aims at +8 ps at FF. The route after
+# this pass takes every signal net's wires, and in release-10 it moved hold
+# from the +12 ps repaired here to +6.7 ps at FF at sign-off, so hold is
+# repaired to 16 ps.
+repair_timing -hold -hold_margin 16
 detailed_placement -max_displacement {80 60}
 check_placement
 
