@@ -551,3 +551,13 @@ includes taps and tie cells.
      - 0
      - 7,811
      - release-10.rst
+   * - n2-grt-3
+     - fa3e915
+     - auriga_cep_n2 on the ring gap queue through global route, 3 threads: 68,179 cells at synthesis, +46.9 ps placed in func, -70.5 ps placed in shift (``scan_en`` through 36 repair buffers in series), +43.0 ps after the tree (margin 70), 1,512 hold buffers there, no overflow, +11.5 ps after global route repair, 144 more hold buffers; drop estimate 2.53%
+     - +11.5
+     - 0
+     - n/r
+     - 0
+     - n/r
+     - 
+     - n2-grt-3.rst

@@ -136,7 +136,8 @@ patch or metal change was written.
 The derivative wraps `auriga_cep` at two round units with the same ports
 (`rtl/auriga_cep_n2.v`). Its figures so far come from the runs named,
 whose commits `runs/runs.rst` gives. Placement, the drop estimate, the
-tree and global route were run again on the mended RTL (`n2-grt-2`).
+early sign-off, the tree and global route were run again on the ring gap
+queue of fa3e915 (`n2-grt-3`).
 
 | target (the derivative's limits) | measured | run |
 |---|---|---|
@@ -144,11 +145,11 @@ tree and global route were run again on the mended RTL (`n2-grt-2`).
 | latency at most 34 cycles without contention | 32 cycles to the round unit's output, asserted for every granule; a granule can wait up to 8 more cycles for the write port behind status entries | `bench-ports-1` |
 | coverage: 90% of lines and branches | 100% of lines, 99.5% of branches | `bench-ports-1` |
 | mutants: 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (5 survivors) | `bench-ports-1` |
-| about 62,000 placed instances | 68,481 cells at synthesis, 66,572 placed | `n2-grt-2` |
+| about 62,000 placed instances | 68,179 cells at synthesis, 66,205 placed | `n2-grt-3` |
 | outline 3:2 at 56% | die 229.608 x 153.090 µm (35,150.7 µm², 1.4998:1), core 220.968 x 144.450 µm at 56.10%, frozen in `flow/levels/auriga_cep_n2_outline.mk` | `n2-place-1` |
-| placed setup at SS, margin 0 | func and capture +14.7 ps, shift +462.0 ps, worst path in the tweak unit; +37.0 ps after the tree, +5.5 ps at global route with no overflow | `n2-grt-2` |
+| placed setup at SS, margin 0 | func and capture +46.9 ps, worst path in the tweak unit; **shift -70.5 ps** (`scan_en` through 36 repair buffers in series, see Open); +43.0 ps after the tree, +11.5 ps at global route with no overflow | `n2-grt-3` |
 | engine column local density, aim 55% | 84.8 µm wide, 40.7% mean, 52.6% at the 95th percentile | `n2-place-1` |
-| static drop at most 3% | 2.53% on VDD estimated before routing, about 2.9% scaled by release-8's ratio | `n2-grt-2`, `n2-ir-1` |
+| static drop at most 3% | 2.53% on VDD estimated before routing, about 2.9% scaled by release-8's ratio | `n2-grt-3`, `n2-ir-1` |
 
 The two round units share the engine column, and the placer mixes their
 cells in patches instead of placing the second beside the first. In
