@@ -37,19 +37,19 @@ uncertainty on both clocks. Scan shift runs both clocks at 100 MHz.
 
 The chip balances its clocks against the block's insertion delay, the mean
 arrival at the block's registers from its clock pin. The table gives it
-per corner with the extracted parasitics of run release-10
+per corner with the extracted parasitics of run release-11
 (``clock_arrivals.tcl``, ``make clock-arrivals``), with the spread of the
 registers' arrivals and the SRAM clocks, which arrive early on purpose.
 
 ============  ======  ===============  =================  =======  =================
 clock         corner  insertion delay  register arrivals  spread   SRAM clock pins
 ============  ======  ===============  =================  =======  =================
-``core_clk``  SS      338.8 ps         324.4 to 369.5 ps  45.1 ps  227.9 to 250.5 ps
-              TT      256.3 ps         243.6 to 284.6 ps  41.0 ps  173.2 to 189.8 ps
-              FF      209.5 ps         197.7 to 236.7 ps  39.0 ps  142.0 to 155.4 ps
-``fab_clk``   SS      195.0 ps         190.0 to 202.2 ps  12.2 ps  88.5 to 88.6 ps
-              TT      145.9 ps         140.0 to 152.7 ps  12.7 ps  63.5 to 65.6 ps
-              FF      118.2 ps         111.6 to 124.9 ps  13.3 ps  49.5 to 52.9 ps
+``core_clk``  SS      341.9 ps         325.6 to 371.0 ps  45.4 ps  220.2 to 262.4 ps
+              TT      259.8 ps         244.8 to 288.9 ps  44.1 ps  168.3 to 199.3 ps
+              FF      213.1 ps         198.8 to 245.6 ps  46.8 ps  139.1 to 162.9 ps
+``fab_clk``   SS      196.2 ps         190.8 to 201.3 ps  10.5 ps  88.0 to 88.5 ps
+              TT      146.1 ps         140.4 to 150.7 ps  10.3 ps  63.6 to 65.3 ps
+              FF      118.1 ps         112.2 to 122.4 ps  10.2 ps  49.7 to 52.7 ps
 ============  ======  ===============  =================  =======  =================
 
 
@@ -159,7 +159,8 @@ on ``fab_clk``, so both clocks must be pulsed in shift. ``scan_in[k]``
 feeds chain ``k`` and ``scan_out[k]`` ends it. ``scan_out`` is held low
 while ``scan_en`` is low. The two flops of each reset synchronizer are not
 in a chain, and in ``scan_mode`` the reset ports reach the logic directly.
-Chains 0 to 6 hold 1,090 flops each and chain 7 holds 511. Every SDFH scan
+Chains 0 to 6 hold 1,138 or 1,139 flops each and chain 7 holds 699
+(release-11). Every SDFH scan
 flop has only a QN output, so each hop inverts. The hand-off's STIL file
 gives each chain's ports, clock, length and flop order with the inversion
 of each flop, and the set-up and load procedures.
@@ -167,7 +168,7 @@ of each flop, and the set-up and load procedures.
 ``scan_en`` is timed in shift only, against both clocks at 10 ns with its
 3 ns port budget; func and capture hold it at 0. After it changes at the
 port it settles at every ``SE`` pin within the times below, measured on
-the extracted ECO database of run release-10 (``make path-reports``, 8,671
+the extracted ECO database of run release-11 (``make path-reports``, 8,699
 timed endpoints). The tester must let it settle for the latest time
 before the first clock edge that relies on it, in particular before the
 launch edge of a launch-off-capture pattern.
@@ -176,11 +177,11 @@ launch edge of a launch-off-capture pattern.
 corner  latest arrival      earliest arrival    worst setup slack    worst hold slack
         after the port      after the port      in shift             in shift
 ======  ==================  ==================  ===================  ===================
-SS      3,512.6 ps          283.5 ps            +603.9 ps            +111.6 ps
-FF      1,913.2 ps          142.2 ps            +2,133.3 ps          +26.1 ps
+SS      3,503.5 ps          277.6 ps            +644.3 ps            +113.1 ps
+FF      1,898.7 ps          141.7 ps            +2,160.6 ps          +22.7 ps
 ======  ==================  ==================  ===================  ===================
 
-The latest arrival is at ``u_ingress.gap_first[13]``. The network
+The latest arrival is at ``u_ingress.gap_entry0[0]``. The network
 is a chain of repair buffers, not a balanced tree (22 in series on the
 path to ``scan_out[0]`` in release-3; see Open items), so it is slow.
 The worst setup slack from ``scan_en`` in shift is +603.9 ps at SS
@@ -307,25 +308,20 @@ the shift models only: shift times it, and func holds it at 0.
 Open items
 ----------
 
-- Hold inside the block is +6.7 ps at FF at sign-off (release-10); the
+- Hold inside the block is +14.8 ps at FF at sign-off (release-11); the
   hand-off's own timing report (``timing/paths_func_hold_fast.rpt``) reads
-  +4.7 ps on a path from ``scan_in[3]`` to the SI pin of
-  ``u_ingress.pkt_length[9]``. Flat timing in the parent reads hold 4 to
-  6 ps worse, which leaves between about -1 and +3 ps there, under the
-  8 ps that the block aims to keep.
+  +14.8 ps on a path from ``u_realigner.out_data[86]`` to
+  ``u_packer.stage_wr_data[86]``. Flat timing in the parent reads hold 4
+  to 6 ps worse, which leaves about +9 ps there.
 - ``scan_en`` settles slowly (3.5 ns at SS) because its network is a chain
   of buffers; the shift budget holds it.
 - Eight blocks at N = 1 carry 80.5 Gb/s, half of the DPU's 160 Gb/s. N = 2
   needs a larger outline and a new run.
 - The SRAM timing and power rest on typical-only views and are estimates.
-- The views in ``handoff/`` were written by release-10, the run of release
-  1.3, and committed in e342109. ``signoff run --release`` from the
-  release commit found all eight equal to that run's build. The Liberty
-  models, LEF and pin table changed with the mended RTL and the new
-  layout.
-- The views in ``handoff/`` were written by release-8, the run of release
-  1.2. Its sign-off run, run again on its build with the views committed
-  (942df58), and ``signoff run --release`` from the release commit
-  (2097fa5) each found all eight equal to the fresh build. The LEF and
-  pin table are release 1.1's; the Liberty models changed with the clock
-  pass and the driver swaps.
+- The views in ``handoff/`` were written by run release-11, on the ring
+  gap queue of fa3e915, and committed in c265905. A sign-off run from a
+  clean clone of that commit on release-11's build found all eight equal
+  to that build. The block is not signed off: six register clock pins of
+  one gated leaf net read 69.9 ps of slew at TT against 60 ps, and the
+  routed WNS lies 29.3 ps from the global-route estimate against 20 ps
+  (README, Open). Release 1.3 (e342109) holds the views of release-10.

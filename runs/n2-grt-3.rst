@@ -1,5 +1,5 @@
 Run n2-grt-3: the derivative on the ring gap queue, through global route
-=======================================================================
+========================================================================
 
 The derivative shares the ingress stage, whose flush-timer gap queue
 became a ring at 043b1cb. ``make cts LEVEL=auriga_cep_n2 NUM_CORES=3`` ran

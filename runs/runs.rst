@@ -561,3 +561,13 @@ includes taps and tie cells.
      - n/r
      - 
      - n2-grt-3.rst
+   * - release-11
+     - fa3e915
+     - one ``make signoff NUM_CORES=12`` on a fresh clone with an empty build, nothing by hand, 3 h 15 min: ring gap queue, 53,173 cells at synthesis; +60.9 ps after the tree; no overflow, +15.0 ps after global-route repair; detailed route 0 violations; ECO hold margin 16 ps (2,067 hold buffers), its route of every net clean, setup +15.5 ps, hold +13.1 ps, no Vt pass; sign-off failed clocks (slew 69.9 ps at TT on one gated leaf net, limit 60) and rebuilt (setup +19.0 ps, hold +14.8 ps, 80.9 mW); steps 11 passed, 2 failed (signoff-run, rc-correlation: WNS 29.3 ps apart, mean 2.35%, 95th 4.39%)
+     - +19.0
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - 7,914
+     - release-11.rst
