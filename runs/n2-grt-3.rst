@@ -61,3 +61,15 @@ shortens it. n2-grt-2's placement happened to give a shorter chain
 in shift (release-11). The derivative needs a buffer tree for ``scan_en``
 before it can pass shift; none was built, and detailed routing, the ECO
 and sign-off of the derivative were not run.
+
+Bench, mutants and coverage
+---------------------------
+
+On the same RTL, in the project's checkout: ``make bench-n2`` passed 16 of
+16 items, ``make mutants-n2`` killed 27 of 30 mutants and 18 of 20 in
+control logic (90% and 90%; survivors in ``egress_writer.v:350``,
+``clock_gate.v:12``, ``ingress_stage.v:516``, the reset value of
+``timer_base``, ``dispatcher.v:315`` and ``packer.v:231``, those of
+``bench-ports-1``), and ``make coverage-n2`` read 100% of lines and
+99.52% of branches. ``make mutants`` at N = 1 left the five survivors of
+``bench-ports-1`` (90% and 90%).

@@ -83,8 +83,11 @@ clock ``u_config.data_high_clk``. Its driver,
 (122.8, 118.5) µm with the dummy load beside it, about 40 µm east of its
 five registers (81 to 85 µm). The routed database before the ECO has the
 same cells at the same places, so the tree placed them so. Release-10's
-worst clock pin read 41.8 ps. The mend needs the driver beside its
-registers; it was not made in this run.
+worst clock pin read 41.8 ps. The net carries 15.5 fF of wire against
+3 fF of pins. A probe script outside the project swapped the driver to
+its SLVT version on the final database and read 68.4 ps at the worst pin
+(69.9 before), so the wire, not the driver, sets the edge. The mend needs
+the driver beside its registers; it was not made in this run.
 
 The other steps: handoff-ir, handoff-check, scan-sim (eight chains, 7 of
 1,138 or 1,139 flops and one of 699, 0 mismatches), fourstate,
@@ -130,7 +133,14 @@ Sign-off from the commit of the views
 ``signoff run signoff/auriga_cep.toml -D work=build/flow -D variant=eco
 -j 12 --out build/signoff/check`` from a clean clone of c265905 (views,
 record and pending list committed), its ``build`` a link to this run's
-build folder: see the README for its verdict.
+build folder, 19:13 to 19:35 UTC::
+
+    PASS  rebuilt      8 of 8 items passed, 2 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF OPEN auriga_cep (not signed off): 30 passed; open: clocks
+
+The clock slew items are on the pending list; the rc-correlation row is
+the project's own and is judged by ``make rc-correlation``.
 
 Figures
 -------

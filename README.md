@@ -10,9 +10,9 @@ slots and sector settings and are answered with status packets on egress. The
 block is implemented flat on ASAP7 with eight SRAM macros, through
 OpenROAD-flow-scripts with the hook scripts in `flow/`.
 
-![routed layout by unit](runs/release-10-units.png)
+![routed layout by unit](runs/release-11-units.png)
 
-The picture is the routed block of run `release-10` (one round unit),
+The picture is the routed block of run `release-11` (one round unit),
 with its standard cells coloured by unit (`make image-units`). Blocks
 enter on the west edge, whose pins run in bit order from y 58 to 142 µm,
 into the ingress stage and realigner, which sit beside the tweak unit.
@@ -22,8 +22,8 @@ them. The round unit fills the south-east, and the egress writer, the
 FIFO register files and the fab output lead to the egress pins on the
 east edge (y 28 to 101 µm). Combinational cells carry no unit name in the
 flat netlist, so their unit is taken from the registers they connect to.
-The ingress cells at the north-east corner are the flush timer's gap
-queue (see Open).
+Ingress cells also stand at the north-east corner; `scan_en`'s latest
+arrival is at one of them, the gap queue's `u_ingress.gap_entry0[0]`.
 
 ## Status
 
@@ -33,28 +33,30 @@ its own sign-off configuration in `signoff/`.
 
 | level | round units | granule every | stage reached | figures from |
 |---|---|---|---|---|
-| `auriga_cep` | 1 | 14 core cycles | release 1.3 (e342109): the mended RTL laid out again and signed off, with the WNS correlation target missed | `release-10`, `bench-ports-1` |
-| `auriga_cep_n2` | 2 | 7 core cycles | bench, coverage and mutants pass; placed on its frozen outline and globally routed without overflow | `bench-ports-1`, `n2-place-1`, `n2-ir-1`, `n2-grt-2` |
+| `auriga_cep` | 1 | 14 core cycles | **not signed off**: laid out in one go from fa3e915 (ring gap queue); sign-off fails clock slew at TT and the WNS correlation misses its target, both in `signoff/pending`. Release 1.3 (e342109) is the last signed-off release | `release-11`, `bench-ports-1` |
+| `auriga_cep_n2` | 2 | 7 core cycles | bench, coverage and mutants pass; placed on its frozen outline and globally routed without overflow; shift misses at placement | `bench-ports-1`, `n2-place-1`, `n2-ir-1`, `n2-grt-3` |
 
-Release 1.3 is commit e342109. `signoff run --release` on run
-`release-10`'s build, from a clean clone of that commit beside the lock,
-gives **SIGNOFF PASS** in func, shift and capture at the slow, typical
-and fast corners (`SIGNOFF PASS auriga_cep: 31 passed; not applicable: frozen, antenna, levels`, with the lock, the rebuilt views 8 of 8 and the record 22 of 22 among them). Run `release-10` built it: `make signoff
-NUM_CORES=12` on an empty build folder from a3d900d, with the ECO's route
-change (9f3fcd1) in place before the ECO began. The ECO's second timing
-pass then stopped with GRT-0703, so b26b3c3 replaced it with the Vt pass,
-and the rest of the ECO stage and the 13 sign-off steps were run by hand
-from b26b3c3 with the recipe's commands on the same build: `signoff
-steps: 11 passed, 2 failed`. The two failures were `signoff-run`, whose
-only failed check was `rebuilt` until e342109 committed the new views,
-and `rc-correlation`, whose WNS figure misses its target (below). No
-clean run of the release commit in one go has been made. Up to the ECO's
-timing pass, release-10 gave every figure that release-9 recorded
-(`runs/release-10.rst`).
+Main is not signed off. Run `release-11` built it with one `make signoff
+NUM_CORES=12` on a fresh clone of fa3e915 with an empty build folder, from
+synthesis through the ECO and the 13 sign-off steps in 3 hours
+15 minutes, with nothing run by hand (`runs/release-11.rst`). It ended
+`signoff steps: 11 passed, 2 failed`: the sign-off run failed `clocks`
+(six register clock pins of one gated leaf net at 69.9 ps of slew at TT,
+limit 60 ps) and `rebuilt` (the views of release 1.3 were still
+committed), and `rc-correlation` failed its WNS figure (29.3 ps apart,
+limit 20 ps). c265905 commits the views and the record of this run, and
+lists the two misses in `signoff/pending`. The sign-off run from a clean
+clone of that commit on the run's build is given under Open. Every other
+target is met, hold +14.8 ps at FF among them; the project's own aim of
+fewer than 1,500 hold buffers is not (3,044).
+
+Release 1.3 is commit e342109, laid out by run `release-10`, whose ECO
+ran in two parts (the Vt pass by hand). `signoff run --release` on its
+build from a clean clone of e342109 gave `SIGNOFF PASS auriga_cep: 31
+passed`, with its routed WNS 33.5 ps from the global-route estimate.
 
 Release 1.3 changes from 1.2 (2097fa5, run `release-8`): the RTL mends
-of the flush timer, the status rate and the egress rate (see Main since
-release 1.2 below); each ECO route takes every signal net's wires and
+of the flush timer, the status rate and the egress rate; each ECO route takes every signal net's wires and
 routes from the guides, since every incremental route of this block
 stopped with DRT-1231; the ECO makes one timing pass, and setup misses
 left after its route go to a Vt pass that swaps the worst paths' cells
@@ -68,30 +70,31 @@ at RTL freeze and is drawn with a 3:2 die around the frozen core area
 (`make outline`, `flow/outline.mk`): die 219.078 x 146.070 µm
 (32,000.7 µm²), core 210.438 x 137.430 µm at 56.35% utilization.
 
-Figures come from `release-10`, except where another run is named.
+Figures come from `release-11`, except where another run is named.
 Figures that involve the SRAMs rest on their typical-only Liberty views
 and are estimates.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core_clk 909 ps at SS, 5% OCV, 25 ps setup uncertainty | setup slack +4.2 ps in func and capture, +603.9 ps in shift, +148.9 ps at TT, extracted | `release-10` |
-| fab_clk 1.0 ns | included in the same figures | `release-10` |
-| hold at SS and FF, 8 ps uncertainty | hold slack +6.7 ps at FF (+21.9 ps at SS), under the aim of +8 ps at FF for flat timing in the parent | `release-10` |
-| scan shift at 100 MHz | shift mode timed at 10 ns, +603.9 ps, with `scan_en` timed too (latest arrival 3,512.6 ps after the port at SS, `make path-reports`); every chain shifts patterns in simulation on the routed netlist (`make scan-sim`, 7 chains of 1,134 or 1,135 flops and one of 699) | `release-10` |
-| one granule every 14/N core cycles | 14.000 cycles with N = 1, also with status packets between sectors | `bench-ports-1`, sign-off bench of `release-10` |
+| core_clk 909 ps at SS, 5% OCV, 25 ps setup uncertainty | setup slack +19.0 ps in func and capture, +644.3 ps in shift, +160.0 ps at TT, extracted | `release-11` |
+| fab_clk 1.0 ns | included in the same figures | `release-11` |
+| hold at SS and FF, 8 ps uncertainty | hold slack +14.8 ps at FF (+36.4 ps at SS), over the aim of +8 ps at FF for flat timing in the parent | `release-11` |
+| scan shift at 100 MHz | shift mode timed at 10 ns, +644.3 ps, with `scan_en` timed too (latest arrival 3,503.5 ps after the port at SS, `make path-reports`); every chain shifts patterns in simulation on the routed netlist (`make scan-sim`, 7 chains of 1,138 or 1,139 flops and one of 699) | `release-11` |
+| one granule every 14/N core cycles | 14.000 cycles with N = 1, also with status packets between sectors | `bench-ports-1`, sign-off bench of `release-11` |
 | latency at most 34 cycles, staging read to FIFO write, without contention | 33 cycles; the egress writer asserts 32 cycles to the round unit's output for every granule, and 33 to the write at N = 1 | `bench-ports-1` |
-| coverage: 90% of lines and branches | 100% of lines, 99.5% of branches | `release-10` |
-| about 50,000 placed instances | 55,522 placed cells with repair and the clock tree, 48,106 logic cells | `release-10` |
-| outline 3:2 at 56% utilization at RTL freeze, die area at most 32,100 µm² | die 219.078 x 146.070 µm (1.4998:1, 32,000.7 µm²), core 210.438 x 137.430 µm at 56.35% from the placed scan netlist at RTL freeze; 59.6% at the end | `make outline`, `release-10` |
-| SLVT at most 25% of cells | 1.0% (567 of 55,388 cells) | `release-10` |
-| static IR drop at most 3% per rail | 2.17% (15.2 mV) on the worst rail, fed from bumps on 50 µm lattices | `release-10` |
-| signals on M2 to M7, M8 and M9 power only | no signal wire above M7 | `release-10` |
-| DRC and LVS | 0 violations in the rules that stock blocks keep (42,715 markers in 16 rules that stock blocks break too are not judged), on the 66 of 330 windows that sign-off draws; LVS by connectivity, since the kit has no device deck | `release-10` |
-| RC fit: 5% mean, 10% for 95% of the 1,000 worst paths | 1.76% mean, 4.05% at the 95th percentile, extracted with the kit's resistances | `release-10` |
-| routed, extracted WNS within 20 ps of global route | **missed**: +10.7 ps estimated at global route, -22.8 ps extracted before the ECO, 33.5 ps apart (see Open) | `release-10` |
-| register skew of core_clk at SS, aim 60 ps | 45.1 ps (core_clk; 41.0 ps at TT, 39.0 ps at FF), 12.2 ps (fab_clk), own script on the extracted design | `release-10` |
-| hold buffers, aim fewer than 1,500 | 1,026: 741 after the tree, 187 at global route, 98 in the ECO | `release-10` |
-| power (no target) | 80.6 mW at 1.1 GHz with the workload's activity, of which SRAMs 56.1 mW (estimate) | `release-10` |
+| coverage: 90% of lines and branches | 100% of lines, 99.5% of branches | `release-11` |
+| about 50,000 placed instances | 57,190 placed cells with repair and the clock tree, 48,077 logic cells | `release-11` |
+| outline 3:2 at 56% utilization at RTL freeze, die area at most 32,100 µm² | die 219.078 x 146.070 µm (1.4998:1, 32,000.7 µm²), core 210.438 x 137.430 µm at 56.35% from the placed scan netlist at RTL freeze; 60.0% at the end | `make outline`, `release-11` |
+| SLVT at most 25% of cells | 0.9% (513 of 57,056 cells) | `release-11` |
+| static IR drop at most 3% per rail | 2.17% (15.2 mV) on the worst rail, fed from bumps on 50 µm lattices | `release-11` |
+| signals on M2 to M7, M8 and M9 power only | no signal wire above M7 | `release-11` |
+| clock slew at most 60 ps | **missed at TT**: 69.9 ps on 6 of 8,672 register clock pins, all on the leaf net of the gated clock `u_config.data_high_clk` (see Open) | `release-11` |
+| DRC and LVS | 0 violations in the rules that stock blocks keep (42,958 markers in 16 rules that stock blocks break too are not judged), on the 66 of 330 windows that sign-off draws; LVS by connectivity, since the kit has no device deck | `release-11` |
+| RC fit: 5% mean, 10% for 95% of the 1,000 worst paths | 2.35% mean, 4.39% at the 95th percentile, extracted with the kit's resistances | `release-11` |
+| routed, extracted WNS within 20 ps of global route | **missed**: +24.3 ps estimated at global route, -5.0 ps extracted before the ECO, 29.3 ps apart (see Open) | `release-11` |
+| register skew of core_clk at SS, aim 60 ps | 45.4 ps (core_clk; 44.1 ps at TT, 46.8 ps at FF), 10.5 ps (fab_clk), own script on the extracted design | `release-11` |
+| hold buffers, aim fewer than 1,500 | **missed**: 3,044: 653 after the tree, 298 at global route, 2,067 in the ECO, whose hold margin is 16 ps | `release-11` |
+| power (no target) | 80.9 mW at 1.1 GHz with the workload's activity, of which SRAMs 56.1 mW (estimate) | `release-11` |
 
 The runs are described in `runs/`, and `runs/runs.rst` has the table of
 all of them.
@@ -114,22 +117,24 @@ because the kit's rules have one RC corner. Its equivalence check holds
 `scan_en` at 0, leaves `scan_out` out, and rests some compare points on
 random simulation instead of a proof.
 
-### Main since release 1.2
+### Main since release 1.3
 
-Release 1.3 mends three faults found at the ports of release 1.2's RTL,
-at every N. The flush timer runs in the ingress stage on the beats as
-they move at the port, so a block that waits inside, a joining block held
-behind a configuration packet and an overlong block no longer end or
-restart it at the wrong time. The egress packet table has eight entries
-and a ring of four status beats, and at N = 2 and 3 one granule can wait
-for the FIFO's write port, so status packets between two sectors no
-longer cost issue slots (14.44 cycles per granule before, 14.000 after,
-at N = 1 with three statuses after every sector). The fab output has a
-two-entry skid buffer and reads the FIFO every cycle, so it offers one
-beat per `fab_clk` cycle (100 beats took 200 cycles before). The bench
-checks each at N = 1 and 2, and each check fails on the earlier RTL (run
-`bench-ports-1`). The new layout needed no functional ECO, so no ECO
-patch or metal change was written.
+The flush timer's gap queue in the ingress stage is a ring whose entries
+do not move (043b1cb). Each packet writes its gap at a write pointer, and
+the check decision only advances a read pointer, so the decision drives
+four flops there instead of the 74 that release 1.3's shifting queue
+loaded through a 24-load buffer; the head's gap is copied into
+`gap_first` one cycle after each pop. The bench passes unchanged at both
+levels (16 of 16 items at N = 1 and at N = 2), and a model check outside
+the project (SymbiYosys, `abc pdr`) proved the ring's ingress stage equal
+at its ports to release 1.3's, with the data and slot inputs held at zero,
+all registers starting at zero and reset in the first cycle; a variant
+without the write bypass failed that check at step 5. The ECO repairs
+hold to 16 ps instead of 12 (fa3e915). Release 1.3's interface already
+stated the timer's behaviour; one sentence now says that a sector whose
+timer runs out while another packet arrives closes after that packet's
+`tlast`. Run `release-11` laid the block out again from these changes.
+No functional ECO, ECO patch or metal change was written.
 
 ### Derivative `auriga_cep_n2`
 
@@ -144,7 +149,7 @@ queue of fa3e915 (`n2-grt-3`).
 | one granule every 7 core cycles, at most 7.007 | 7.000, also with status packets between sectors; all 12 bench runs pass | `bench-ports-1` |
 | latency at most 34 cycles without contention | 32 cycles to the round unit's output, asserted for every granule; a granule can wait up to 8 more cycles for the write port behind status entries | `bench-ports-1` |
 | coverage: 90% of lines and branches | 100% of lines, 99.5% of branches | `bench-ports-1` |
-| mutants: 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (5 survivors) | `bench-ports-1` |
+| mutants: 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (5 survivors), also on fa3e915's RTL | `bench-ports-1`, `n2-grt-3` |
 | about 62,000 placed instances | 68,179 cells at synthesis, 66,205 placed | `n2-grt-3` |
 | outline 3:2 at 56% | die 229.608 x 153.090 µm (35,150.7 µm², 1.4998:1), core 220.968 x 144.450 µm at 56.10%, frozen in `flow/levels/auriga_cep_n2_outline.mk` | `n2-place-1` |
 | placed setup at SS, margin 0 | func and capture +46.9 ps, worst path in the tweak unit; **shift -70.5 ps** (`scan_en` through 36 repair buffers in series, see Open); +43.0 ps after the tree, +11.5 ps at global route with no overflow | `n2-grt-3` |
@@ -161,43 +166,61 @@ worst paths, so the RTL was not changed.
 
 ### Open
 
-- The routed, extracted WNS misses its target: +10.7 ps on the
-  global-route estimate against -22.8 ps extracted before the ECO,
-  33.5 ps apart (limit 20 ps; `make rc-correlation` fails). The worst path
-  runs from `u_ingress.pkt_slot[12]` through the slot compare and the
-  check decision into the flush timer's gap queue (`gap_third[0]`). The
-  gap queue's 74 registers were placed at the north-east corner, about
-  110 µm from the ingress logic that drives them; the capture clock comes
-  from the other half of the tree and arrives 41 ps earlier extracted than
-  estimated (launch 29 ps), and two long data nets read about 16 ps slower
-  each. The ECO repaired the path; the fix of the correlation needs the
-  queue kept beside the ingress (or a shorter select path into it) and a
-  new layout. Both RC fit figures pass.
-- Hold inside the block is +6.7 ps at FF against the aim of +8 ps: flat
-  timing in a parent reads hold 4 to 6 ps worse, which leaves about +1 ps
-  there. The ECO's timing pass repaired hold to 12 ps on its estimate,
-  and the route of every net took it to +4.2 ps on its extraction; the Vt
-  pass cannot add hold buffers.
-- Release 1.3's ECO stage ran in two parts: the timing pass in the run,
-  the Vt pass and the rest by hand with the recipe's commands after the
-  second pass stopped with GRT-0703. A clean `make signoff` of the release
-  commit in one go was not run: it takes about 4 hours.
+- Main is not signed off; release 1.3 (e342109) is the last release that
+  was. `signoff run signoff/auriga_cep.toml -D work=build/flow -D
+  variant=eco` from a clean clone of c265905 on release-11's build:
+  `SIGNOFF OPEN auriga_cep (not signed off): 30 passed; open: clocks`,
+  with `rebuilt` 8 of 8 and `record` 22 of 22 passed (19:13 to 19:35 UTC
+  on 30 December).
+- Clock slew at TT misses its limit: 69.9 ps against 60 ps on six pins of
+  the leaf net of the gated clock `u_config.data_high_clk` (five
+  `u_config.data_key_high` registers and a dummy load). The net's driver,
+  a BUFx12, stands about 40 µm east of its registers, where the tree put
+  it, and the net's wire sets the edge (an SLVT driver read 68.4 ps in a
+  probe); release-10's worst clock pin read 41.8 ps. The mend needs the driver
+  beside its registers (a tree that places it there, or an ECO that moves
+  it and routes the net) and a new run. Listed in `signoff/pending`.
+- The routed, extracted WNS misses its target: +24.3 ps on the
+  global-route estimate against -5.0 ps extracted before the ECO, 29.3 ps
+  apart (limit 20 ps; `make rc-correlation` fails, listed in
+  `signoff/pending`). The ring gap queue removed release-10's worst path
+  (33.5 ps apart) and raised the extracted WNS from -22.8 to -5.0 ps, but
+  the estimate rose too, above the 5 ps repair margin. The worst extracted
+  path now runs from `u_ingress.pkt_need[0]` through the timer sum and the
+  check decision into `u_ingress.timer_base[4]`: 18.7 ps of the loss lie
+  on two weak drivers of long nets in the data path and 11.2 ps in the
+  clock, where the estimate puts both branches 36 to 48 ps late. Both RC
+  fit figures pass. A mend (stronger drivers on those nets before global
+  routing, and a clock-net term in the fitted table) needs a new run.
+- Hold buffers: 3,044 against the aim of fewer than 1,500. The ECO's hold
+  margin of 16 ps, which brought hold at FF from +6.7 ps (release-10) to
+  +14.8 ps, added 2,067 buffers, 1,940 of all hold buffers feeding scan
+  inputs only: the flow's constraints time the shift hops at the
+  functional period.
+- The derivative fails shift at placement: `scan_en` reaches a scan-out
+  gate through 36 repair buffers in series, -70.5 ps at placement and
+  -381.1 ps on its tree database (a probe script, `runs/n2-grt-3.rst`).
+  It needs a buffer tree for `scan_en`.
 - The DRT-1231 stop is avoided, not prevented: each ECO route takes every
-  signal wire and costs a whole route (56 minutes on 12 threads), since
-  `detailed_route` has no option that bounds an incremental route to the
-  changed nets.
+  signal wire and costs a whole route (58 minutes on 12 threads in
+  release-11), since `detailed_route` has no option that bounds an
+  incremental route to the changed nets.
 - The derivative is globally routed only. Its detailed routing, hold,
   routed drop and sign-off are the next stage. Its estimated drop is near
   the limit at the east FIFO register file, which lies 29.7 µm from its
   nearest VDD bump; the bump lattice is unchanged.
-- The derivative's bench leaves 5 mutant survivors (18 of 20 in control
-  logic; `runs/bench-ports-1.rst`), and `auriga_cep`'s 5 (90% and 90%);
-  the survivors are argued invisible at the ports, not proved.
+- The mutant survivors are argued invisible at the ports, not proved: 5 at
+  N = 1 and 5 at N = 2 on fa3e915's RTL (90% and 90% at each level, the
+  same survivors as `runs/bench-ports-1.rst`); N = 3 is not in the bench.
+- The Vt pass (`flow/scripts/eco_vt.tcl`) and the load buffers
+  (`eco_loads.tcl`) stay in the ECO stage and run only on a miss left
+  after the timing pass's route; release-11 needed neither. The Vt pass
+  last ran in release-10, from b26b3c3.
 - `scan_en` reaches its `SE` pins through chains of repair buffers: the
   flow's constraints false-path its setup (it is static in the
   functional modes), so repair split the net at 32 loads without any
-  timing aim. Its latest arrival after the port is 3,512.6 ps at SS,
-  inside the shift budget; a balanced tree was not built.
+  timing aim. Its latest arrival after the port is 3,503.5 ps at SS
+  (release-11), inside the shift budget; a balanced tree was not built.
 - Eight blocks at N = 1 carry 80.5 Gb/s against the DPU's 160 Gb/s. The
   derivative at N = 2 carries 160.9 Gb/s and is not yet signed off.
 - DRC ran on 66 of the 330 windows that sign-off draws, and LVS
@@ -253,7 +276,10 @@ early sign-off 1.6). On a clean clone of b62a83b, with the mended RTL,
 it took 24.5 minutes (`ci: 19 passed, 0 failed`), and the derivative's
 group was the longest (24.2 minutes). On a clean clone of e342109, the
 release commit, with 2 threads for each flow group beside a sign-off run
-on 8 threads, it took 22.3 minutes (`ci: 19 passed, 0 failed`).
+on 8 threads, it took 22.3 minutes (`ci: 19 passed, 0 failed`). On a
+clean clone of c3cb9aa, the ring gap queue, with the default threads
+beside a sign-off run on 12 threads, it took 27.9 minutes (`ci: 19
+passed, 0 failed`).
 
 Sign-off, outside CI because it takes hours:
 
