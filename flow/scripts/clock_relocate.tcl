@@ -16,6 +16,16 @@
 # the nearest such point on ties. The pass runs top-down, twice, so that a
 # parent sees its moved children. Buffers that the builder added for delay
 # (delaybuf_*), the root buffers and the clock gates stay where they are.
+#
+# Leaf buffers, whose loads are all registers, count the distance to their
+# loads twice: the wire from the parent carries one pin, the wire to the
+# registers carries all of them and sets the edge at their clock pins. The
+# dummy loads that the builder hangs beside a buffer for balance (clkload*)
+# are left out of the score and move with their buffer. In release-11 the
+# leaf buffer of five u_config.data_key_high registers stood 40 um east of
+# them, held there by its dummy load and by a score that a move along the
+# line from its driver to its loads left unchanged; those clock pins read
+# 69.9 ps of slew at TT against 60 ps.
 # Stage restart tree-1 from release-3's placement: 57 buffers moved, core_clk
 # register spread after the tree 43.1 ps at SS on placement parasitics
 # (release-3 66.4 ps), and 753 hold buffers after the tree (release-3 899).
@@ -91,6 +101,8 @@ proc relocate_tree_buffers {} {
 }
 
 # Driver pin and load pins of a buffer, as coordinates
+# Driver pin, load pins (without dummy loads), dummy load instances and the
+# weight of the load side (2 for a leaf buffer, else 1)
 proc relocate_pins { inst } {
   set driver ""
   foreach iterm [[[$inst findITerm A] getNet] getITerms] {
@@ -105,20 +117,31 @@ proc relocate_pins { inst } {
     set driver [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
   }
   set loads {}
+  set dummies {}
+  set weight 2
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     if { [$iterm isInputSignal] } {
+      set load [$iterm getInst]
+      if { [string match clkload* [$load getName]] } {
+        lappend dummies $load
+        continue
+      }
+      set master [[$load getMaster] getName]
+      if { [string match BUF* $master] || [string match ICG* $master] || [string match INV* $master] } {
+        set weight 1
+      }
       lassign [$iterm getAvgXY] found x y
       lappend loads [list $x $y]
     }
   }
-  return [list $driver $loads]
+  return [list $driver $loads $dummies $weight]
 }
 
-proc relocate_score { px py dx dy umin umax vmin vmax } {
+proc relocate_score { px py dx dy umin umax vmin vmax weight } {
   set u [expr { $px + $py }]
   set v [expr { $px - $py }]
   set far [expr { max($u - $umin, $umax - $u, $v - $vmin, $vmax - $v) }]
-  return [expr { abs($px - $dx) + abs($py - $dy) + $far }]
+  return [expr { abs($px - $dx) + abs($py - $dy) + $weight * $far }]
 }
 
 set relocated 0
@@ -129,7 +152,7 @@ for { set relocate_pass 1 } { $relocate_pass <= 2 } { incr relocate_pass } {
     if { ![string match clkbuf_* $name] || [string match clkbuf_0_* $name] || [string match clkbuf_regs_* $name] } {
       continue
     }
-    lassign [relocate_pins $inst] driver loads
+    lassign [relocate_pins $inst] driver loads dummies weight
     if { [llength $loads] == 0 } {
       continue
     }
@@ -151,7 +174,7 @@ for { set relocate_pass 1 } { $relocate_pass <= 2 } { incr relocate_pass } {
     set vmax [tcl::mathfunc::max {*}$vs]
     # Current place, at the output pin
     lassign [[$inst findITerm Y] getAvgXY] found cx cy
-    set current [relocate_score $cx $cy $dx $dy $umin $umax $vmin $vmax]
+    set current [relocate_score $cx $cy $dx $dy $umin $umax $vmin $vmax $weight]
     set x0 [expr { max([tcl::mathfunc::min {*}$xs], [lindex $::core_box 0]) }]
     set x1 [expr { min([tcl::mathfunc::max {*}$xs], [lindex $::core_box 2]) }]
     set y0 [expr { max([tcl::mathfunc::min {*}$ys], [lindex $::core_box 1]) }]
@@ -159,7 +182,7 @@ for { set relocate_pass 1 } { $relocate_pass <= 2 } { incr relocate_pass } {
     set best ""
     for { set x $x0 } { $x <= $x1 } { incr x $relocate_step } {
       for { set y $y0 } { $y <= $y1 } { incr y $relocate_step } {
-        set score [expr { [relocate_score $x $y $dx $dy $umin $umax $vmin $vmax] + 0.01 * (abs($x - $cx) + abs($y - $cy)) }]
+        set score [expr { [relocate_score $x $y $dx $dy $umin $umax $vmin $vmax $weight] + 0.01 * (abs($x - $cx) + abs($y - $cy)) }]
         if { $best ne "" && $score >= $best_score } {
           continue
         }
@@ -174,14 +197,21 @@ for { set relocate_pass 1 } { $relocate_pass <= 2 } { incr relocate_pass } {
       continue
     }
     lassign $best bx by
-    set after [relocate_score $bx $by $dx $dy $umin $umax $vmin $vmax]
+    set after [relocate_score $bx $by $dx $dy $umin $umax $vmin $vmax $weight]
     if { ($current - $after) / $dbu <= $relocate_gain } {
       continue
     }
     # Keep the pin-to-origin offset so that the output pin lands on the point
     lassign [$inst getLocation] ox oy
-    $inst setLocation [expr { int($bx - ($cx - $ox)) }] [expr { int($by - ($cy - $oy)) }]
+    set shift_x [expr { int($bx - $cx) }]
+    set shift_y [expr { int($by - $cy) }]
+    $inst setLocation [expr { $ox + $shift_x }] [expr { $oy + $shift_y }]
     $inst setPlacementStatus PLACED
+    foreach dummy $dummies {
+      lassign [$dummy getLocation] ox oy
+      $dummy setLocation [expr { $ox + $shift_x }] [expr { $oy + $shift_y }]
+      $dummy setPlacementStatus PLACED
+    }
     incr relocated
     lappend relocate_lines [format "clock_relocate: pass %d %s (%.1f, %.1f) to (%.1f, %.1f) um, wire %.1f to %.1f um" \
       $relocate_pass $name [expr { $cx / double($dbu) }] [expr { $cy / double($dbu) }] [expr { $bx / double($dbu) }] [expr { $by / double($dbu) }] \

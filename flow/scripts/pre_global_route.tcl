@@ -65,21 +65,28 @@ if { $swapped > 0 } {
 # wide net's with its loads, and the per-layer table does not follow it; a
 # weak driver turns that capacitance into a slow edge at the far loads.
 # Curing one family alone leaves the other setting the figure (gr-long-1:
-# 32.0 ps apart). Before global routing, each combinational cell of size
-# wide_weakest or less whose output has less than wide_band ps of setup
-# slack with placement parasitics, and whose net has wide_fanout loads or
-# more or spans more than long_span um (half perimeter of its pins),
-# becomes the smallest cell of the same family and threshold voltage with
-# at least twice its drive, outside the don't-use list, and detailed
-# placement legalizes the wider cells. Registers, clock gates, macros and
+# 32.0 ps apart). Before global routing, each combinational cell whose
+# output has less than wide_band ps of setup slack with placement
+# parasitics, and whose net has wide_fanout loads or more (cells of size
+# wide_weakest or less) or spans more than long_span um, half perimeter of
+# its pins (cells of size long_weakest or less), becomes the smallest cell
+# of the same family and threshold voltage with at least twice its drive,
+# outside the don't-use list, and detailed placement legalizes the wider
+# cells. The span was 80 um and the long nets' size limit 5 until
+# release-11, whose worst extracted path (u_ingress.pkt_need[0] into the
+# flush timer's base) read 12 ps slower extracted on a net of 78 um from a
+# BUFx6f, one of 18.7 ps that its data path lost. Registers, clock gates, macros and
 # the clock network are left alone. The band is the launch flops' band plus
 # the 50 to 80 ps that global routing reads worse than placement (stage
 # setup margins). ORFS sources this file inside a procedure, so what the
 # procedures below read is global.
 set wide_band_ps 200.0
+set repeater_band_ps 120.0
+set repeater_master BUFx12f_ASAP7_75t_L
 set wide_fanout 16
-set long_span 80.0
+set long_span 60.0
 set ::wide_weakest 5
+set ::long_weakest 6
 set wide_band [sta::time_sta_ui [expr { $wide_band_ps * 1e-12 }]]
 set ::dont_use_patterns $::env(DONT_USE_CELLS)
 proc usable_master { name } {
@@ -99,9 +106,9 @@ foreach lib_cell [get_lib_cells */*] {
     dict lappend ::sizes "$family $flavour" [list $size $name]
   }
 }
-proc stronger_master { ref } {
+proc stronger_master { ref weakest } {
   if { ![regexp {^(.*)x(\d+)(p\d+|f|)_ASAP7_75t_(\w+)$} $ref -> family size tail flavour]
-       || $size > $::wide_weakest || ![dict exists $::sizes "$family $flavour"] } {
+       || $size > $weakest || ![dict exists $::sizes "$family $flavour"] } {
     return ""
   }
   foreach entry [lsort -integer -index 0 [lsort -index 1 [dict get $::sizes "$family $flavour"]]] {
@@ -124,6 +131,8 @@ foreach clock [all_clocks] {
   }
 }
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set repeater_band [sta::time_sta_ui [expr { $repeater_band_ps * 1e-12 }]]
+set repeaters {}
 set wide_swaps 0
 set long_swaps 0
 foreach inst [get_cells -hierarchical *] {
@@ -178,8 +187,27 @@ foreach inst [get_cells -hierarchical *] {
   if { !$wide && $span <= $long_span } {
     continue
   }
-  set to [stronger_master $ref]
+  set to [stronger_master $ref [expr { $wide ? $::wide_weakest : $::long_weakest }]]
   if { $to eq "" } {
+    if { !$wide && $slack < $repeater_band && [llength [$db_net getBTerms]] == 0 } {
+      lassign [$db_inst getLocation] driver_x driver_y
+      set far_x $driver_x
+      set far_y $driver_y
+      set far 0
+      foreach iterm [$db_net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lassign [$iterm getAvgXY] found x y
+          set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+          if { $distance > $far } {
+            set far $distance
+            set far_x $x
+            set far_y $y
+          }
+        }
+      }
+      lappend repeaters [list [get_nets -of_objects $pin] [get_full_name $inst] $ref $loads $span $slack \
+        [expr { ($driver_x + $far_x) / 2.0 / $dbu }] [expr { ($driver_y + $far_y) / 2.0 / $dbu }]]
+    }
     continue
   }
   puts [format "%s net: %s %s loads %d span %.1f um slack %.1f -> %s" \
@@ -193,6 +221,38 @@ foreach inst [get_cells -hierarchical *] {
 }
 puts "weak drivers: $wide_swaps of nets with $wide_fanout loads or more and $long_swaps of nets spanning more than $long_span um to at least twice the drive (slack below $wide_band_ps ps)"
 if { $wide_swaps + $long_swaps > 0 } {
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+}
+
+# Repeaters on long nets whose driver has no stronger cell
+# A long net's delay is mostly its own RC, which grows with the square of its
+# length, and the extraction reads it slower than the per-layer table where
+# the router detours or drops to thinner layers. In release-11 the worst
+# extracted path lost 12 ps on a 98 um net from an OA211x2, a cell with no
+# stronger size, into a buffer at the far end. Each net that the rule above
+# takes as long but cannot give a stronger driver, with less than
+# repeater_band ps of setup slack with placement parasitics and no port on
+# it, gets one repeater_master halfway between its driver and its farthest
+# load, which halves the wire on either side of it. The band is narrower
+# than the drivers' band, since a repeater adds a cell delay to paths that
+# may not gain from it. The repeater is a BUFx12f, so that it drives the far
+# half at least as hard as the strongest driver that it splits from (in a
+# trial restart from release-11's tree, 16 nets, three of them driven by
+# BUFx10 to BUFx16f).
+set repeated 0
+foreach entry $repeaters {
+  lassign $entry net driver_name ref loads span slack x y
+  set net_name [get_full_name $net]
+  insert_buffer -buffer_cell [lindex [get_lib_cells */$repeater_master] 0] -net $net -location [list $x $y] \
+    -buffer_name repeater_$repeated -net_name repeater_net_$repeated
+  puts [format "repeater: %s on %s from %s (%s) loads %d span %.1f um slack %.1f at (%.1f, %.1f) um" \
+    $repeater_master $net_name $driver_name $ref $loads $span $slack $x $y]
+  incr repeated
+}
+puts "repeaters: $repeated on nets spanning more than $long_span um with no stronger driver (slack below $repeater_band_ps ps)"
+if { $repeated > 0 } {
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement
