@@ -571,3 +571,13 @@ includes taps and tie cells.
      - 0
      - 7,914
      - release-11.rst
+   * - n2-grt-4
+     - 6f709e0
+     - auriga_cep_n2 from n2-grt-3's placement through the tree and global route on the flow of 6f709e0, 3 threads: 87 clock buffers relocated, +42.4 ps after the tree (margin 70), 1,520 hold buffers there; 103 long-net drivers made stronger and 18 repeaters; no overflow (24.28%), -36.6 ps at global route before repair, +5.4 ps after, 281 more hold buffers; shift miss at placement unchanged
+     - +5.4
+     - 0
+     - n/r
+     - 0
+     - n/r
+     - 
+     - n2-grt-4.rst
