@@ -581,3 +581,13 @@ includes taps and tie cells.
      - n/r
      - 
      - n2-grt-4.rst
+   * - release-12
+     - 6f709e0
+     - one ``make signoff NUM_CORES=12`` on a fresh clone with an empty build, nothing by hand, 3 h 30 min: leaf clock buffers beside their registers (83 moved), long-net drivers from 60 µm and 16 repeaters; +60.9 ps after the tree; no overflow, -41.0 to +7.2 ps at global route, 150 hold buffers there; detailed route 0 violations; ECO route of every net clean, setup +11.9 ps, hold +11.9 ps; sign-off failed only rebuilt (old views) and the stale clock slew pending row (setup +15.1 ps, hold +12.6 ps, 80.8 mW); steps 12 passed, 1 failed (signoff-run); rc-correlation passed: 10.1 ps apart, mean 2.10%, 95th 4.20%; 2,842 hold buffers
+     - +15.1
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 7,903
+     - release-12.rst

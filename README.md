@@ -10,9 +10,9 @@ slots and sector settings and are answered with status packets on egress. The
 block is implemented flat on ASAP7 with eight SRAM macros, through
 OpenROAD-flow-scripts with the hook scripts in `flow/`.
 
-![routed layout by unit](runs/release-11-units.png)
+![routed layout by unit](runs/release-12-units.png)
 
-The picture is the routed block of run `release-11` (one round unit),
+The picture is the routed block of run `release-12` (one round unit),
 with its standard cells coloured by unit (`make image-units`). Blocks
 enter on the west edge, whose pins run in bit order from y 58 to 142 µm,
 into the ingress stage and realigner, which sit beside the tweak unit.
@@ -33,22 +33,23 @@ its own sign-off configuration in `signoff/`.
 
 | level | round units | granule every | stage reached | figures from |
 |---|---|---|---|---|
-| `auriga_cep` | 1 | 14 core cycles | **not signed off**: laid out in one go from fa3e915 (ring gap queue); sign-off fails clock slew at TT and the WNS correlation misses its target, both in `signoff/pending`. Release 1.3 (e342109) is the last signed-off release | `release-11`, `bench-ports-1` |
+| `auriga_cep` | 1 | 14 core cycles | **not signed off**: laid out in one go from 6f709e0 (release-12), every figure met except the aim on hold buffers; its sign-off failed only on the views and a stale pending row, which fb2feb3 mends; a `make signoff` in one go from a commit holding its own views has not been run. Release 1.3 (e342109) is the last signed-off release | `release-12`, `bench-ports-1` |
 | `auriga_cep_n2` | 2 | 7 core cycles | bench, coverage and mutants pass; placed on its frozen outline and globally routed without overflow; shift misses at placement | `bench-ports-1`, `n2-place-1`, `n2-ir-1`, `n2-grt-3` |
 
-Main is not signed off. Run `release-11` built it with one `make signoff
-NUM_CORES=12` on a fresh clone of fa3e915 with an empty build folder, from
+Main is not signed off. Run `release-12` built it with one `make signoff
+NUM_CORES=12` on a fresh clone of 6f709e0 with an empty build folder, from
 synthesis through the ECO and the 13 sign-off steps in 3 hours
-15 minutes, with nothing run by hand (`runs/release-11.rst`). It ended
-`signoff steps: 11 passed, 2 failed`: the sign-off run failed `clocks`
-(six register clock pins of one gated leaf net at 69.9 ps of slew at TT,
-limit 60 ps) and `rebuilt` (the views of release 1.3 were still
-committed), and `rc-correlation` failed its WNS figure (29.3 ps apart,
-limit 20 ps). c265905 commits the views and the record of this run, and
-lists the two misses in `signoff/pending`. The sign-off run from a clean
-clone of that commit on the run's build is given under Open. Every other
-target is met, hold +14.8 ps at FF among them; the project's own aim of
-fewer than 1,500 hold buffers is not (3,044).
+30 minutes, with nothing run by hand (`runs/release-12.rst`). It ended
+`signoff steps: 12 passed, 1 failed`: the sign-off run failed `rebuilt`
+(release-11's views were still committed) and `clocks` only on
+release-11's pending row for clock slew at TT, under which nothing fails
+now. `rc-correlation` passed (10.1 ps apart, limit 20 ps). fb2feb3
+commits the views and the record of this run and empties
+`signoff/pending`. The requirements' definition asks for one
+`make signoff` in one go that passes; that run, from a commit that holds
+its own views, has not been made, and the derivative is not signed off.
+Every target is met, hold +12.6 ps at FF among them; the project's own
+aim of fewer than 1,500 hold buffers is not (2,842).
 
 Release 1.3 is commit e342109, laid out by run `release-10`, whose ECO
 ran in two parts (the Vt pass by hand). `signoff run --release` on its
@@ -70,31 +71,32 @@ at RTL freeze and is drawn with a 3:2 die around the frozen core area
 (`make outline`, `flow/outline.mk`): die 219.078 x 146.070 µm
 (32,000.7 µm²), core 210.438 x 137.430 µm at 56.35% utilization.
 
-Figures come from `release-11`, except where another run is named.
+Figures come from `release-12`, except where another run is named; the
+rows that still name `release-11` were not read again from release-12.
 Figures that involve the SRAMs rest on their typical-only Liberty views
 and are estimates.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core_clk 909 ps at SS, 5% OCV, 25 ps setup uncertainty | setup slack +19.0 ps in func and capture, +644.3 ps in shift, +160.0 ps at TT, extracted | `release-11` |
-| fab_clk 1.0 ns | included in the same figures | `release-11` |
-| hold at SS and FF, 8 ps uncertainty | hold slack +14.8 ps at FF (+36.4 ps at SS), over the aim of +8 ps at FF for flat timing in the parent | `release-11` |
-| scan shift at 100 MHz | shift mode timed at 10 ns, +644.3 ps, with `scan_en` timed too (latest arrival 3,503.5 ps after the port at SS, `make path-reports`); every chain shifts patterns in simulation on the routed netlist (`make scan-sim`, 7 chains of 1,138 or 1,139 flops and one of 699) | `release-11` |
+| core_clk 909 ps at SS, 5% OCV, 25 ps setup uncertainty | setup slack +15.1 ps in func and capture at SS, extracted | `release-12` |
+| fab_clk 1.0 ns | included in the same figures | `release-12` |
+| hold at SS and FF, 8 ps uncertainty | hold slack +12.6 ps at FF, over the aim of +8 ps at FF for flat timing in the parent | `release-12` |
+| scan shift at 100 MHz | shift mode timed at 10 ns, with `scan_en` timed too (latest arrival 3,492.6 ps after the port at SS, worst setup slack from it +653.1 ps, `make path-reports`); every chain shifts patterns in simulation on the routed netlist (`make scan-sim`) | `release-12` |
 | one granule every 14/N core cycles | 14.000 cycles with N = 1, also with status packets between sectors | `bench-ports-1`, sign-off bench of `release-11` |
 | latency at most 34 cycles, staging read to FIFO write, without contention | 33 cycles; the egress writer asserts 32 cycles to the round unit's output for every granule, and 33 to the write at N = 1 | `bench-ports-1` |
 | coverage: 90% of lines and branches | 100% of lines, 99.5% of branches | `release-11` |
 | about 50,000 placed instances | 57,190 placed cells with repair and the clock tree, 48,077 logic cells | `release-11` |
 | outline 3:2 at 56% utilization at RTL freeze, die area at most 32,100 µm² | die 219.078 x 146.070 µm (1.4998:1, 32,000.7 µm²), core 210.438 x 137.430 µm at 56.35% from the placed scan netlist at RTL freeze; 60.0% at the end | `make outline`, `release-11` |
-| SLVT at most 25% of cells | 0.9% (513 of 57,056 cells) | `release-11` |
+| SLVT at most 25% of cells | 0.9% (488 of 56,896 cells) | `release-12` |
 | static IR drop at most 3% per rail | 2.17% (15.2 mV) on the worst rail, fed from bumps on 50 µm lattices | `release-11` |
 | signals on M2 to M7, M8 and M9 power only | no signal wire above M7 | `release-11` |
-| clock slew at most 60 ps | **missed at TT**: 69.9 ps on 6 of 8,672 register clock pins, all on the leaf net of the gated clock `u_config.data_high_clk` (see Open) | `release-11` |
+| clock slew at most 60 ps | met in every mode and corner: sign-off's clock slew items pass with no pending row (the leaf buffer of `u_config.data_high_clk` now stands beside its registers) | `release-12` |
 | DRC and LVS | 0 violations in the rules that stock blocks keep (42,958 markers in 16 rules that stock blocks break too are not judged), on the 66 of 330 windows that sign-off draws; LVS by connectivity, since the kit has no device deck | `release-11` |
-| RC fit: 5% mean, 10% for 95% of the 1,000 worst paths | 2.35% mean, 4.39% at the 95th percentile, extracted with the kit's resistances | `release-11` |
-| routed, extracted WNS within 20 ps of global route | **missed**: +24.3 ps estimated at global route, -5.0 ps extracted before the ECO, 29.3 ps apart (see Open) | `release-11` |
-| register skew of core_clk at SS, aim 60 ps | 45.4 ps (core_clk; 44.1 ps at TT, 46.8 ps at FF), 10.5 ps (fab_clk), own script on the extracted design | `release-11` |
-| hold buffers, aim fewer than 1,500 | **missed**: 3,044: 653 after the tree, 298 at global route, 2,067 in the ECO, whose hold margin is 16 ps | `release-11` |
-| power (no target) | 80.9 mW at 1.1 GHz with the workload's activity, of which SRAMs 56.1 mW (estimate) | `release-11` |
+| RC fit: 5% mean, 10% for 95% of the 1,000 worst paths | 2.10% mean, 4.20% at the 95th percentile, extracted with the kit's resistances | `release-12` |
+| routed, extracted WNS within 20 ps of global route | +7.2 ps estimated at global route, +17.2 ps extracted before the ECO, 10.1 ps apart | `release-12` |
+| register skew of core_clk at SS, aim 60 ps | register spread 55.4 ps (core_clk; 47.9 and 47.1 ps at the other corners), 11.6 ps (fab_clk), own script on the extracted design | `release-12` |
+| hold buffers, aim fewer than 1,500 | **missed**: 2,842: 651 after the tree, 150 at global route, the rest in the ECO, whose hold margin is 16 ps; 1,914 feed scan only | `release-12` |
+| power (no target) | 80.8 mW at 1.1 GHz with the workload's activity (estimate; SRAMs on typical views) | `release-12` |
 
 The runs are described in `runs/`, and `runs/runs.rst` has the table of
 all of them.
@@ -134,6 +136,14 @@ hold to 16 ps instead of 12 (fa3e915). Release 1.3's interface already
 stated the timer's behaviour; one sentence now says that a sector whose
 timer runs out while another packet arrives closes after that packet's
 `tlast`. Run `release-11` laid the block out again from these changes.
+For release-11's two misses, 6f709e0 changes two hook scripts: a leaf
+clock buffer counts the wire to its registers twice and the tree
+builder's dummy loads move with their buffer (`clock_relocate.tcl`), and
+before global routing long near-critical nets count from 60 µm, drivers
+up to size 6 are made twice as strong, and a net whose driver has no
+stronger cell gets a BUFx12f repeater halfway to its farthest load
+(`pre_global_route.tcl`). Run `release-12` laid the block out from
+6f709e0.
 No functional ECO, ECO patch or metal change was written.
 
 ### Derivative `auriga_cep_n2`
@@ -167,35 +177,13 @@ worst paths, so the RTL was not changed.
 ### Open
 
 - Main is not signed off; release 1.3 (e342109) is the last release that
-  was. `signoff run signoff/auriga_cep.toml -D work=build/flow -D
-  variant=eco` from a clean clone of c265905 on release-11's build:
-  `SIGNOFF OPEN auriga_cep (not signed off): 30 passed; open: clocks`,
-  with `rebuilt` 8 of 8 and `record` 22 of 22 passed (19:13 to 19:35 UTC
-  on 30 December).
-- Clock slew at TT misses its limit: 69.9 ps against 60 ps on six pins of
-  the leaf net of the gated clock `u_config.data_high_clk` (five
-  `u_config.data_key_high` registers and a dummy load). The net's driver,
-  a BUFx12, stands about 40 µm east of its registers, where the tree put
-  it, and the net's wire sets the edge (an SLVT driver read 68.4 ps in a
-  probe); release-10's worst clock pin read 41.8 ps. The mend needs the driver
-  beside its registers (a tree that places it there, or an ECO that moves
-  it and routes the net) and a new run. Listed in `signoff/pending`.
-- The routed, extracted WNS misses its target: +24.3 ps on the
-  global-route estimate against -5.0 ps extracted before the ECO, 29.3 ps
-  apart (limit 20 ps; `make rc-correlation` fails, listed in
-  `signoff/pending`). The ring gap queue removed release-10's worst path
-  (33.5 ps apart) and raised the extracted WNS from -22.8 to -5.0 ps, but
-  the estimate rose too, above the 5 ps repair margin. The worst extracted
-  path now runs from `u_ingress.pkt_need[0]` through the timer sum and the
-  check decision into `u_ingress.timer_base[4]`: 18.7 ps of the loss lie
-  on two weak drivers of long nets in the data path and 11.2 ps in the
-  clock, where the estimate puts both branches 36 to 48 ps late. Both RC
-  fit figures pass. A mend (stronger drivers on those nets before global
-  routing, and a clock-net term in the fitted table) needs a new run.
-- Hold buffers: 3,044 against the aim of fewer than 1,500. The ECO's hold
-  margin of 16 ps, which brought hold at FF from +6.7 ps (release-10) to
-  +14.8 ps, added 2,067 buffers, 1,940 of all hold buffers feeding scan
-  inputs only: the flow's constraints time the shift hops at the
+  was. One `make signoff` in one go from fb2feb3 or a later
+  commit with the same inputs (about 3.5 hours on 12 threads) is the
+  run that the requirements' definition asks for; it was not made.
+- Hold buffers: 2,842 against the aim of fewer than 1,500 (release-12).
+  The ECO's hold margin of 16 ps, which keeps hold at FF over +8 ps after
+  its route of every net (+12.6 ps), adds most of them, and 1,914 feed
+  scan inputs only: the flow's constraints time the shift hops at the
   functional period.
 - The derivative fails shift at placement: `scan_en` reaches a scan-out
   gate through 36 repair buffers in series, -70.5 ps at placement and
@@ -219,8 +207,9 @@ worst paths, so the RTL was not changed.
 - `scan_en` reaches its `SE` pins through chains of repair buffers: the
   flow's constraints false-path its setup (it is static in the
   functional modes), so repair split the net at 32 loads without any
-  timing aim. Its latest arrival after the port is 3,503.5 ps at SS
-  (release-11), inside the shift budget; a balanced tree was not built.
+  timing aim. Its latest arrival after the port is 3,492.6 ps at SS
+  (release-12), inside the shift budget; a balanced tree was
+  not built.
 - Eight blocks at N = 1 carry 80.5 Gb/s against the DPU's 160 Gb/s. The
   derivative at N = 2 carries 160.9 Gb/s and is not yet signed off.
 - DRC ran on 66 of the 330 windows that sign-off draws, and LVS
