@@ -37,19 +37,19 @@ uncertainty on both clocks. Scan shift runs both clocks at 100 MHz.
 
 The chip balances its clocks against the block's insertion delay, the mean
 arrival at the block's registers from its clock pin. The table gives it
-per corner with the extracted parasitics of run release-11
+per corner with the extracted parasitics of run release-12
 (``clock_arrivals.tcl``, ``make clock-arrivals``), with the spread of the
 registers' arrivals and the SRAM clocks, which arrive early on purpose.
 
 ============  ======  ===============  =================  =======  =================
 clock         corner  insertion delay  register arrivals  spread   SRAM clock pins
 ============  ======  ===============  =================  =======  =================
-``core_clk``  SS      341.9 ps         325.6 to 371.0 ps  45.4 ps  220.2 to 262.4 ps
-              TT      259.8 ps         244.8 to 288.9 ps  44.1 ps  168.3 to 199.3 ps
-              FF      213.1 ps         198.8 to 245.6 ps  46.8 ps  139.1 to 162.9 ps
-``fab_clk``   SS      196.2 ps         190.8 to 201.3 ps  10.5 ps  88.0 to 88.5 ps
-              TT      146.1 ps         140.4 to 150.7 ps  10.3 ps  63.6 to 65.3 ps
-              FF      118.1 ps         112.2 to 122.4 ps  10.2 ps  49.7 to 52.7 ps
+``core_clk``  SS      337.6 ps         320.9 to 376.4 ps  55.4 ps  214.9 to 256.0 ps
+              TT      256.6 ps         244.0 to 291.9 ps  47.9 ps  163.3 to 195.9 ps
+              FF      210.7 ps         199.2 to 246.2 ps  47.1 ps  134.6 to 161.7 ps
+``fab_clk``   SS      197.7 ps         192.0 to 203.6 ps  11.6 ps  88.9 to 89.1 ps
+              TT      147.1 ps         141.1 to 152.5 ps  11.4 ps  64.0 to 65.9 ps
+              FF      118.9 ps         112.7 to 124.1 ps  11.4 ps  50.0 to 53.2 ps
 ============  ======  ===============  =================  =======  =================
 
 
@@ -168,7 +168,7 @@ of each flop, and the set-up and load procedures.
 ``scan_en`` is timed in shift only, against both clocks at 10 ns with its
 3 ns port budget; func and capture hold it at 0. After it changes at the
 port it settles at every ``SE`` pin within the times below, measured on
-the extracted ECO database of run release-11 (``make path-reports``, 8,699
+the extracted ECO database of run release-12 (``make path-reports``, 8,699
 timed endpoints). The tester must let it settle for the latest time
 before the first clock edge that relies on it, in particular before the
 launch edge of a launch-off-capture pattern.
@@ -177,8 +177,8 @@ launch edge of a launch-off-capture pattern.
 corner  latest arrival      earliest arrival    worst setup slack    worst hold slack
         after the port      after the port      in shift             in shift
 ======  ==================  ==================  ===================  ===================
-SS      3,503.5 ps          277.6 ps            +644.3 ps            +113.1 ps
-FF      1,898.7 ps          141.7 ps            +2,160.6 ps          +22.7 ps
+SS      3,492.6 ps          277.8 ps            +653.1 ps            +120.8 ps
+FF      1,889.4 ps          142.0 ps            +2,164.7 ps          +30.1 ps
 ======  ==================  ==================  ===================  ===================
 
 The latest arrival is at ``u_ingress.gap_entry0[0]``. The network
@@ -308,20 +308,18 @@ the shift models only: shift times it, and func holds it at 0.
 Open items
 ----------
 
-- Hold inside the block is +14.8 ps at FF at sign-off (release-11); the
+- Hold inside the block is +12.6 ps at FF at sign-off (release-12); the
   hand-off's own timing report (``timing/paths_func_hold_fast.rpt``) reads
-  +14.8 ps on a path from ``u_realigner.out_data[86]`` to
-  ``u_packer.stage_wr_data[86]``. Flat timing in the parent reads hold 4
-  to 6 ps worse, which leaves about +9 ps there.
+  +10.1 ps on a path from the port ``s_axis_tdata[11]`` to
+  ``u_ingress.skid_data[11]``. Flat timing in the parent reads hold 4
+  to 6 ps worse, which leaves about +4 to +8 ps there.
 - ``scan_en`` settles slowly (3.5 ns at SS) because its network is a chain
   of buffers; the shift budget holds it.
 - Eight blocks at N = 1 carry 80.5 Gb/s, half of the DPU's 160 Gb/s. N = 2
   needs a larger outline and a new run.
 - The SRAM timing and power rest on typical-only views and are estimates.
-- The views in ``handoff/`` were written by run release-11, on the ring
-  gap queue of fa3e915, and committed in c265905. A sign-off run from a
-  clean clone of that commit on release-11's build found all eight equal
-  to that build. The block is not signed off: six register clock pins of
-  one gated leaf net read 69.9 ps of slew at TT against 60 ps, and the
-  routed WNS lies 29.3 ps from the global-route estimate against 20 ps
-  (README, Open). Release 1.3 (e342109) holds the views of release-10.
+- The views in ``handoff/`` were written by run release-12, on the flow
+  of 6f709e0, and committed in fb2feb3. That run met every target of the
+  specification; the block is not signed off until one ``make signoff``
+  in one go from a commit that holds its own views passes (README,
+  Status). Release 1.3 (e342109) holds the views of release-10.
