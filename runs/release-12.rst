@@ -113,3 +113,16 @@ register clock spread             core_clk 55.4 ps at SS (47.9 and 47.1 ps at th
 The aim of fewer than 1,500 hold buffers is missed (2,842): the ECO
 repairs hold to 16 ps on every path, and most scan hops, which the flow's
 constraints time at the functional period, lie below that.
+
+Sign-off from the commit of the views
+-------------------------------------
+
+``signoff run signoff/auriga_cep.toml -D work=build/flow -D variant=eco
+-j 12 --out build/signoff/check`` from a clean clone of fb2feb3, its
+``build`` a link to this run's build folder, from 02:35 UTC::
+
+    SIGNOFF PASS auriga_cep: 31 passed; not applicable: frozen, antenna, levels
+
+This is a sign-off run on the build of release-12, not the one ``make
+signoff`` in one go that the requirements ask for; that run, from fb2feb3
+or a later commit with the same inputs, has not been made.

@@ -45,7 +45,10 @@ synthesis through the ECO and the 13 sign-off steps in 3 hours
 release-11's pending row for clock slew at TT, under which nothing fails
 now. `rc-correlation` passed (10.1 ps apart, limit 20 ps). fb2feb3
 commits the views and the record of this run and empties
-`signoff/pending`. The requirements' definition asks for one
+`signoff/pending`. `signoff run signoff/auriga_cep.toml -D work=build/flow
+-D variant=eco -j 12` from a clean clone of fb2feb3 on release-12's build
+gave `SIGNOFF PASS auriga_cep: 31 passed; not applicable: frozen,
+antenna, levels` (02:35 to 03:00 UTC, 31 December). The requirements' definition asks for one
 `make signoff` in one go that passes; that run, from a commit that holds
 its own views, has not been made, and the derivative is not signed off.
 Every target is met, hold +12.6 ps at FF among them; the project's own
