@@ -319,7 +319,8 @@ Open items
   needs a larger outline and a new run.
 - The SRAM timing and power rest on typical-only views and are estimates.
 - The views in ``handoff/`` were written by run release-12, on the flow
-  of 6f709e0, and committed in fb2feb3. That run met every target of the
-  specification; the block is not signed off until one ``make signoff``
-  in one go from a commit that holds its own views passes (README,
-  Status). Release 1.3 (e342109) holds the views of release-10.
+  of 6f709e0, and committed in fb2feb3. Run release-13, one ``make
+  signoff`` in one go from 06493e6, wrote the same eight views and gave
+  SIGNOFF PASS; the block is signed off at its own level, and the
+  derivative ``auriga_cep_n2`` is not (README, Status). Release 1.3
+  (e342109) holds the views of release-10.

@@ -591,3 +591,13 @@ includes taps and tie cells.
      - 0
      - 7,903
      - release-12.rst
+   * - release-13
+     - 06493e6
+     - one ``make signoff NUM_CORES=12`` on a fresh clone with an empty build, nothing by hand, 4 h 14 min on a slower machine: databases equal to release-12's from floorplan to detailed route, the eight views equal to the committed ones; SIGNOFF PASS auriga_cep: 30 passed (setup +15.1 ps, hold +12.6 ps, 80.8 mW); steps 13 passed, 0 failed; rc-correlation 10.1 ps apart, mean 2.10%, 95th 4.20%; 2,842 hold buffers
+     - +15.1
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 7,903
+     - release-13.rst

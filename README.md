@@ -12,7 +12,8 @@ OpenROAD-flow-scripts with the hook scripts in `flow/`.
 
 ![routed layout by unit](runs/release-12-units.png)
 
-The picture is the routed block of run `release-12` (one round unit),
+The picture is the routed block of run `release-12` (one round unit;
+run `release-13` drew the same file),
 with its standard cells coloured by unit (`make image-units`). Blocks
 enter on the west edge, whose pins run in bit order from y 58 to 142 µm,
 into the ingress stage and realigner, which sit beside the tweak unit.
@@ -33,26 +34,24 @@ its own sign-off configuration in `signoff/`.
 
 | level | round units | granule every | stage reached | figures from |
 |---|---|---|---|---|
-| `auriga_cep` | 1 | 14 core cycles | **not signed off**: laid out in one go from 6f709e0 (release-12), every figure met except the aim on hold buffers; its sign-off failed only on the views and a stale pending row, which fb2feb3 mends; a `make signoff` in one go from a commit holding its own views has not been run. Release 1.3 (e342109) is the last signed-off release | `release-12`, `bench-ports-1` |
+| `auriga_cep` | 1 | 14 core cycles | **signed off at this level**: one `make signoff` in one go from 06493e6 (release-13) gave SIGNOFF PASS, and its 13 steps passed; every target met; the project's own aim on hold buffers missed | `release-13`, `bench-ports-1` |
 | `auriga_cep_n2` | 2 | 7 core cycles | bench, coverage and mutants pass; placed on its frozen outline and globally routed without overflow; shift misses at placement | `bench-ports-1`, `n2-place-1`, `n2-ir-1`, `n2-grt-3` |
 
-Main is not signed off. Run `release-12` built it with one `make signoff
-NUM_CORES=12` on a fresh clone of 6f709e0 with an empty build folder, from
-synthesis through the ECO and the 13 sign-off steps in 3 hours
-30 minutes, with nothing run by hand (`runs/release-12.rst`). It ended
-`signoff steps: 12 passed, 1 failed`: the sign-off run failed `rebuilt`
-(release-11's views were still committed) and `clocks` only on
-release-11's pending row for clock slew at TT, under which nothing fails
-now. `rc-correlation` passed (10.1 ps apart, limit 20 ps). fb2feb3
-commits the views and the record of this run and empties
-`signoff/pending`. `signoff run signoff/auriga_cep.toml -D work=build/flow
--D variant=eco -j 12` from a clean clone of fb2feb3 on release-12's build
-gave `SIGNOFF PASS auriga_cep: 31 passed; not applicable: frozen,
-antenna, levels` (02:35 to 03:00 UTC, 31 December). The requirements' definition asks for one
-`make signoff` in one go that passes; that run, from a commit that holds
-its own views, has not been made, and the derivative is not signed off.
-Every target is met, hold +12.6 ps at FF among them; the project's own
-aim of fewer than 1,500 hold buffers is not (2,842).
+Main is not signed off, because the requirements' definition asks for
+SIGNOFF PASS at every level and the derivative `auriga_cep_n2` is laid
+out only to global route (`signoff/pending`, row `n2-layout`). The level
+`auriga_cep` is signed off: run `release-13` built it with one `make
+signoff NUM_CORES=12` on a fresh clone of 06493e6 with an empty build
+folder, from synthesis through the ECO and the 13 sign-off steps, with
+nothing run by hand (`runs/release-13.rst`). Its sign-off run gave
+`SIGNOFF PASS auriga_cep: 30 passed; not applicable: frozen, antenna,
+levels, record`, and it ended `signoff steps: 13 passed, 0 failed`,
+`rc-correlation` among them (10.1 ps apart, limit 20 ps). It repeated
+release-12's layout: the databases from floorplan to detailed route are
+equal byte for byte, the final database gives the same figures, and the
+eight views it wrote equal those in `handoff/`. Every target is
+met, hold +12.6 ps at FF among them; the project's own aim of fewer than
+1,500 hold buffers is not (2,842).
 
 Release 1.3 is commit e342109, laid out by run `release-10`, whose ECO
 ran in two parts (the Vt pass by hand). `signoff run --release` on its
@@ -74,32 +73,31 @@ at RTL freeze and is drawn with a 3:2 die around the frozen core area
 (`make outline`, `flow/outline.mk`): die 219.078 x 146.070 µm
 (32,000.7 µm²), core 210.438 x 137.430 µm at 56.35% utilization.
 
-Figures come from `release-12`, except where another run is named; the
-rows that still name `release-11` were not read again from release-12.
+Figures come from `release-13`, except where another run is named.
 Figures that involve the SRAMs rest on their typical-only Liberty views
 and are estimates.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core_clk 909 ps at SS, 5% OCV, 25 ps setup uncertainty | setup slack +15.1 ps in func and capture at SS, extracted | `release-12` |
-| fab_clk 1.0 ns | included in the same figures | `release-12` |
-| hold at SS and FF, 8 ps uncertainty | hold slack +12.6 ps at FF, over the aim of +8 ps at FF for flat timing in the parent | `release-12` |
-| scan shift at 100 MHz | shift mode timed at 10 ns, with `scan_en` timed too (latest arrival 3,492.6 ps after the port at SS, worst setup slack from it +653.1 ps, `make path-reports`); every chain shifts patterns in simulation on the routed netlist (`make scan-sim`) | `release-12` |
-| one granule every 14/N core cycles | 14.000 cycles with N = 1, also with status packets between sectors | `bench-ports-1`, sign-off bench of `release-11` |
+| core_clk 909 ps at SS, 5% OCV, 25 ps setup uncertainty | setup slack +15.1 ps in func and capture at SS, extracted | `release-13` |
+| fab_clk 1.0 ns | included in the same figures | `release-13` |
+| hold at SS and FF, 8 ps uncertainty | hold slack +12.6 ps at FF, over the aim of +8 ps at FF for flat timing in the parent | `release-13` |
+| scan shift at 100 MHz | shift mode timed at 10 ns, with `scan_en` timed too (latest arrival 3,492.6 ps after the port at SS, worst setup slack from it +653.1 ps, `make path-reports`); every chain shifts patterns in simulation on the routed netlist (`make scan-sim`) | `release-13` |
+| one granule every 14/N core cycles | 14.000 cycles with N = 1, also with status packets between sectors | `bench-ports-1`, sign-off bench of `release-13` |
 | latency at most 34 cycles, staging read to FIFO write, without contention | 33 cycles; the egress writer asserts 32 cycles to the round unit's output for every granule, and 33 to the write at N = 1 | `bench-ports-1` |
-| coverage: 90% of lines and branches | 100% of lines, 99.5% of branches | `release-11` |
-| about 50,000 placed instances | 57,190 placed cells with repair and the clock tree, 48,077 logic cells | `release-11` |
-| outline 3:2 at 56% utilization at RTL freeze, die area at most 32,100 µm² | die 219.078 x 146.070 µm (1.4998:1, 32,000.7 µm²), core 210.438 x 137.430 µm at 56.35% from the placed scan netlist at RTL freeze; 60.0% at the end | `make outline`, `release-11` |
-| SLVT at most 25% of cells | 0.9% (488 of 56,896 cells) | `release-12` |
-| static IR drop at most 3% per rail | 2.17% (15.2 mV) on the worst rail, fed from bumps on 50 µm lattices | `release-11` |
-| signals on M2 to M7, M8 and M9 power only | no signal wire above M7 | `release-11` |
-| clock slew at most 60 ps | met in every mode and corner: sign-off's clock slew items pass with no pending row (the leaf buffer of `u_config.data_high_clk` now stands beside its registers) | `release-12` |
-| DRC and LVS | 0 violations in the rules that stock blocks keep (42,958 markers in 16 rules that stock blocks break too are not judged), on the 66 of 330 windows that sign-off draws; LVS by connectivity, since the kit has no device deck | `release-11` |
-| RC fit: 5% mean, 10% for 95% of the 1,000 worst paths | 2.10% mean, 4.20% at the 95th percentile, extracted with the kit's resistances | `release-12` |
-| routed, extracted WNS within 20 ps of global route | +7.2 ps estimated at global route, +17.2 ps extracted before the ECO, 10.1 ps apart | `release-12` |
-| register skew of core_clk at SS, aim 60 ps | register spread 55.4 ps (core_clk; 47.9 and 47.1 ps at the other corners), 11.6 ps (fab_clk), own script on the extracted design | `release-12` |
-| hold buffers, aim fewer than 1,500 | **missed**: 2,842: 651 after the tree, 150 at global route, the rest in the ECO, whose hold margin is 16 ps; 1,914 feed scan only | `release-12` |
-| power (no target) | 80.8 mW at 1.1 GHz with the workload's activity (estimate; SRAMs on typical views) | `release-12` |
+| coverage: 90% of lines and branches | 100% of lines, 99.5% of branches | `release-13` |
+| about 50,000 placed instances | 57,030 placed cells in the final database, 48,077 logic cells at synthesis | `release-13` |
+| outline 3:2 at 56% utilization at RTL freeze, die area at most 32,100 µm² | die 219.078 x 146.070 µm (1.4998:1, 32,000.7 µm²), core 210.438 x 137.430 µm at 56.35% from the placed scan netlist at RTL freeze; 60.0% at the end | `make outline`, `release-13` |
+| SLVT at most 25% of cells | 0.9% (488 of 56,896 cells) | `release-13` |
+| static IR drop at most 3% per rail | 2.17% (15.2 mV) on the worst rail, fed from bumps on 50 µm lattices | `release-13` |
+| signals on M2 to M7, M8 and M9 power only | no signal net above M7 | `release-13` |
+| clock slew at most 60 ps | met in every mode and corner: sign-off's clock slew items pass with no pending row (the leaf buffer of `u_config.data_high_clk` now stands beside its registers) | `release-13` |
+| DRC and LVS | 0 violations in the rules that stock blocks keep (42,749 markers in 17 rules that stock blocks break too are not judged), on the 66 of 330 windows that sign-off draws; LVS by connectivity, since the kit has no device deck | `release-13` |
+| RC fit: 5% mean, 10% for 95% of the 1,000 worst paths | 2.10% mean, 4.20% at the 95th percentile, extracted with the kit's resistances | `release-13` |
+| routed, extracted WNS within 20 ps of global route | +7.2 ps estimated at global route, +17.2 ps extracted before the ECO, 10.1 ps apart | `release-13` |
+| register skew of core_clk at SS, aim 60 ps | register spread 55.4 ps (core_clk; 47.9 and 47.1 ps at the other corners), 11.6 ps (fab_clk), own script on the extracted design | `release-13` |
+| hold buffers, aim fewer than 1,500 | **missed**: 2,842: 651 after the tree, 150 at global route, the rest in the ECO, whose hold margin is 16 ps; 1,914 feed scan only | `release-13` |
+| power (no target) | 80.8 mW at 1.1 GHz with the workload's activity (estimate; SRAMs on typical views) | `release-13` |
 
 The runs are described in `runs/`, and `runs/runs.rst` has the table of
 all of them.
@@ -179,11 +177,11 @@ worst paths, so the RTL was not changed.
 
 ### Open
 
-- Main is not signed off; release 1.3 (e342109) is the last release that
-  was. One `make signoff` in one go from fb2feb3 or a later
-  commit with the same inputs (about 3.5 hours on 12 threads) is the
-  run that the requirements' definition asks for; it was not made.
-- Hold buffers: 2,842 against the aim of fewer than 1,500 (release-12).
+- Main is not signed off at every level: `auriga_cep` is (release-13),
+  the derivative `auriga_cep_n2` is not (`signoff/pending`, row
+  `n2-layout`). No release was made from main since release 1.3
+  (e342109).
+- Hold buffers: 2,842 against the aim of fewer than 1,500 (release-13).
   The ECO's hold margin of 16 ps, which keeps hold at FF over +8 ps after
   its route of every net (+12.6 ps), adds most of them, and 1,914 feed
   scan inputs only: the flow's constraints time the shift hops at the
@@ -211,7 +209,7 @@ worst paths, so the RTL was not changed.
   flow's constraints false-path its setup (it is static in the
   functional modes), so repair split the net at 32 loads without any
   timing aim. Its latest arrival after the port is 3,492.6 ps at SS
-  (release-12), inside the shift budget; a balanced tree was
+  (release-13), inside the shift budget; a balanced tree was
   not built.
 - Eight blocks at N = 1 carry 80.5 Gb/s against the DPU's 160 Gb/s. The
   derivative at N = 2 carries 160.9 Gb/s and is not yet signed off.
