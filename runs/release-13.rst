@@ -105,3 +105,18 @@ The derivative ``auriga_cep_n2`` was not built by this run, since
 ``make signoff`` builds one level; it stays laid out to global route
 (``signoff/pending``, row ``n2-layout``), so the design is not signed off
 at every level.
+
+Sign-off from the commit of this record
+---------------------------------------
+
+``signoff run signoff/auriga_cep.toml -D work=build/flow -D variant=eco
+-j 12 --out build/signoff/check13`` from a clean clone of 9f3f1a2, which
+adds this record and the pending row ``n2-layout``, its ``build`` a link
+to this run's build folder, from 08:41 to 09:07 UTC::
+
+    PASS  rebuilt      8 of 8 items passed, 2 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS auriga_cep: 31 passed; not applicable: frozen, antenna, levels
+
+``.ci/run`` on a clean clone of 9f3f1a2 with an empty ``HOME``, beside
+that sign-off run, from 08:42 to 09:09 UTC: ``ci: 19 passed, 0 failed``.

@@ -269,7 +269,9 @@ release commit, with 2 threads for each flow group beside a sign-off run
 on 8 threads, it took 22.3 minutes (`ci: 19 passed, 0 failed`). On a
 clean clone of c3cb9aa, the ring gap queue, with the default threads
 beside a sign-off run on 12 threads, it took 27.9 minutes (`ci: 19
-passed, 0 failed`).
+passed, 0 failed`). On a clean clone of 9f3f1a2, with an empty
+`HOME`, beside a sign-off run on 12 threads, it took 27.5 minutes (`ci:
+19 passed, 0 failed`).
 
 Sign-off, outside CI because it takes hours:
 
